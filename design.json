@@ -1,0 +1,99 @@
+{
+ "top": "context_engine",
+ "files": [
+  "rtl/skid_buffer.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sram_64x256.sv",
+  "rtl/slice_rf_adapter.sv",
+  "rtl/slice_return_table.sv",
+  "rtl/slice_sequencer.sv",
+  "rtl/slice_staging.sv",
+  "rtl/slice_packer.sv",
+  "rtl/simd_slice.sv",
+  "rtl/synchronizer.sv",
+  "rtl/sram_256x128.sv",
+  "rtl/sram_128x64.sv",
+  "rtl/engine_reset.sv",
+  "rtl/engine_notify.sv",
+  "rtl/engine_ring_node.sv",
+  "rtl/engine_slice_port.sv",
+  "rtl/engine_trap_control.sv",
+  "rtl/engine_address.sv",
+  "rtl/engine_write_arbiter.sv",
+  "rtl/engine_restore_distributor.sv",
+  "rtl/engine_state_collector.sv",
+  "rtl/engine_lds_staging.sv",
+  "rtl/context_engine.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "ring_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "more_resets": [
+  {
+   "port": "ring_rst_n",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "context_engine_tb",
+  "files": [
+   "tb/context_engine_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=drain",
+   "+test=restore_sizes",
+   "+test=lanes",
+   "+test=backpressure",
+   "+test=core_reset",
+   "+test=ring_reset",
+   "+test=ring",
+   "+test=tag_error"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/context_engine_model.py",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeram_256x128",
+  "fakeram7_128x64",
+  "simd_slice"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/context_engine.mk",
+  "sdc": [
+   "constraints/context_engine.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_vgpr_save_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

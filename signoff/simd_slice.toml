@@ -1,0 +1,19 @@
+include = "signoff/simd_slice.limits.toml"
+design = "designs/simd_slice.json"
+
+[files]
+synth = "build/simd_slice/synth.v"
+odb = "build/simd_slice/final.odb"
+gds = "build/simd_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/simd_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/simd_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
