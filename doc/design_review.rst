@@ -1,0 +1,62 @@
+=================================
+Design review of the architecture
+=================================
+
+The architecture plan was reviewed before design work by working concrete cases through it, from the requirements and the plan alone. Each finding is a concrete case that fails against the plan as first written. The plan was fixed for every finding, and the table gives the case restated in the design's terms, the fix and where it is covered. Serious means wrong data, a hang or a missed requirement. Later changes to the architecture get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``rf_rd_busy``, ``rf_wr_busy`` and ``rf_wb_*`` were announced one cycle ahead and flopped at the pin. A writeback announced in cycle 10 for cycle 11 was compared only in cycle 11, after the save read for the bus in cycle 11 had been decided, so read and writeback met. A restore write could likewise meet a busy write port.
+     - serious
+     - All three are announced two cycles ahead, and the decision in cycle n compares against cycle n+1. The ordering rules (return notification no earlier than its last write's announcement, the trap after the wave's last issue and VALU or SALU announcement) are stated and asserted.
+     - ``drain`` (writeback and busy announced for exactly the cycle of a save read or restore write), Murphi models (``make model``)
+   * - 2
+     - A 512-bit return beat without a ready, leaving over a 256-bit bus, left 64 of 128 back-to-back beats with no storage.
+     - serious
+     - ``mem_rsp_ready`` added. The distributor holds a beat while its second word goes out, and reads are issued against destination credits, so the hold lasts one cycle. Restore runs at half a beat per cycle across the engine.
+     - ``restore_sizes`` (128 VGPRs with returns back to back and with long gaps), ``backpressure``
+   * - 3
+     - Nothing returned restore credits to the top, so a 128-VGPR restore stopped after 32 VGPRs (128 rows).
+     - serious
+     - Partition output ``restore_credit``, one pulse per row written to the register file.
+     - ``restore_sizes`` (completion through ``restore_credit``, trap buffer contents in every register)
+   * - 4
+     - Restore sent only full banks to read-out. A restore of 24 VGPRs left 32 rows in bank B and never completed.
+     - serious
+     - A bank goes to read-out when full or holding the wave's last row, in both directions.
+     - ``restore_sizes`` (1, 24, 100 and 128 VGPRs)
+   * - 5
+     - EXEC as the restore mask lost lanes 32 to 63 of a wave trapped inside a divergent branch.
+     - serious
+     - The mask enables the lanes the wave was launched with (``trap_lanes``), whatever its EXEC. EXEC is restored as state only.
+     - ``lanes`` (EXEC = 0x0000_0000_FFFF_FFFF and a partial wave, every lane checked)
+   * - 6
+     - A ``vmem_issue`` in the first cycle after reset was captured while the top was still in reset and lost, and a later save read its register stale. A core reset during a restore let old read returns land in the next wave.
+     - serious
+     - ``engine_ready``, a flop, rises once every unit has left reset in the same cycle, and senders of inputs without a ready wait for it. The core domain is the compute unit's own reset, so no load, trap or read is outstanding across it.
+     - ``core_reset``, ``ring_reset`` (each reset alone in mid-traffic, and an access in the first cycle after it ends)
+   * - 7
+     - Tag 69 of a 7-bit tag overwrote entry 5 of a 64-entry table, so v10 was saved before its writeback.
+     - serious
+     - Tags run from 0 to ``RETURN_TABLE_DEPTH`` - 1, the port is clog2 of the depth wide, and an issue to a valid or out-of-range tag sets a sticky error.
+     - testbench assertion on the tag range, ``tag_error`` (a reused tag and its error), Murphi models (``make model``)
+   * - 8
+     - A core reset 12 ns into a ring read cleared the acknowledge and holding register before the ring side had captured them, and the ring returned 0 with no error.
+     - serious
+     - During a core reset the core side answers with the error code through the same handshake, and clears its acknowledge and holding register only while the synchronized request is low.
+     - ``ring`` (ring registers and ring access with a core reset at each phase of the handshake), ``core_reset``
+   * - 9
+     - The full insertion delay (200 to 350 ps) was added to the 292 ps register file output window.
+     - serious as written, answered in part
+     - Port budgets count from the mean clock arrival, so insertion itself cancels. Skew among port registers and an offset between the top's and the partitions' registers still eat the budget. The partition holds its port registers within 30 ps of their mean with a 150 ps insertion target, and the top delivers each partition's clock pin early by that insertion.
+     - partition and top timing at placement and after the clock tree, the skew script and flat timing across the levels: not yet run
+
+The ``workload`` run measures the save throughput against the goal of 1,120 cycles and gives the activity for power.
