@@ -33,6 +33,8 @@
    "rtl/engine_reset.sv",
    "rtl/engine_notify.sv",
    "rtl/engine_ring_node.sv",
+   "rtl/engine_read_queue.sv",
+   "rtl/engine_trap_order.sv",
    "rtl/engine_slice_port.sv",
    "rtl/engine_trap_control.sv",
    "rtl/engine_address.sv",

@@ -4,6 +4,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -16,9 +17,15 @@ module skid_buffer #(
   logic [WIDTH-1:0] spare_data;
   logic             in_fire;
   logic             out_fire;
+  logic             out_load;
+  logic             spare_load;
+  logic             out_clk;
+  logic             spare_clk;
 
-  assign in_fire  = in_valid && in_ready;
-  assign out_fire = out_valid && out_ready;
+  assign in_fire    = in_valid && in_ready;
+  assign out_fire   = out_valid && out_ready;
+  assign out_load   = (!out_valid || out_ready) && (spare_valid || in_fire);
+  assign spare_load = out_valid && !out_ready && in_fire;
 
   // OUTPUT ENTRY
   always_ff @(posedge clk) begin
@@ -29,40 +36,45 @@ module skid_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!out_valid || out_ready) begin
-      if (spare_valid) begin
-        out_data <= spare_data;
-      end else if (in_fire) begin
-        out_data <= in_data;
-      end
-    end
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= spare_valid ? spare_data : in_data;
   end
 
   // SPARE ENTRY
-  // It fills only when a word arrives while the output entry is held, and
-  // in_ready falls with it, so the sender sees back-pressure one cycle late.
+  // It fills only when a word arrives while the output entry is held.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
-    end else if (out_valid && !out_ready && in_fire) begin
+    end else if (spare_load) begin
       spare_valid <= 1'b1;
     end else if (out_fire) begin
       spare_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid && !out_ready && in_fire) begin
-      spare_data <= in_data;
-    end
+  clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !((spare_valid && !out_fire) || (out_valid && !out_ready && in_fire));
+      in_ready <= !((spare_valid && !out_fire) || spare_load);
     end
   end
 

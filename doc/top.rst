@@ -1,0 +1,313 @@
+Top units and pipelines
+=======================
+
+The top's own logic sits in the north band, the west column and the east
+column. It takes trap commands, starts each trap on its partition, the
+collector and the LDS staging, merges six save streams onto the memory write
+channel, and spreads restore returns back over the same six streams. Every
+pin of the top is driven by or captured in a flop. Valid and ready ports use
+a two-entry skid buffer, so an incoming ready reaches only the port's own
+flops in the cycle it arrives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - module
+     - place
+     - contents
+   * - ``engine_trap_control``
+     - west column
+     - trap skid buffer, four trap records, collector and LDS order queues, completion
+   * - ``engine_address``
+     - north band, centre
+     - one beat address per stream, restore read issue, credits, ``mem_rd`` port
+   * - ``engine_write_arbiter``
+     - north band, centre
+     - one holding register per stream, round robin, ``mem_wr`` port
+   * - ``engine_restore_distributor``
+     - north band, centre
+     - ``mem_rsp`` port, split into words on the shared restore bus
+   * - ``engine_state_collector``
+     - west column
+     - ``sram_128x64``, ``sgpr_*`` and ``state_*`` ports
+   * - ``engine_lds_staging``
+     - east column
+     - four ``sram_256x128`` as two banks, ``lds_*`` ports
+   * - ``engine_slice_port``
+     - north band, one above each partition
+     - command, save and restore skid buffers, pulse flops
+   * - ``engine_read_queue``
+     - inside the LDS staging
+     - three-entry queue behind an SRAM read
+   * - ``engine_trap_order``
+     - inside trap control
+     - four-entry queue of SIMD numbers
+
+The streams are numbered the same way everywhere: 0 to 3 are the partitions,
+4 the collector and 5 the LDS. The number is the ``mem_rd_id`` of a restore
+read and the index of the stream at the arbiter and on the restore bus.
+
+Trap control
+------------
+
+A command at the ``trap_*`` pins enters the skid buffer. Its head is accepted
+when that SIMD has no trap in flight and the partition's command slice has
+its spare entry free. Commands leave in order, so a command for a busy SIMD
+holds back the ones behind it. On acceptance we write the SIMD's trap record,
+load the partition stream's address, push the SIMD number onto the collector
+order queue and, for a trap with LDS, onto the LDS order queue. The partition
+command leaves one cycle later through the register slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - record field
+     - source
+   * - ``restore``, ``wave``
+     - command
+   * - ``base``
+     - ``trap_base[47:6]``
+   * - ``vgpr_count``
+     - command
+   * - ``pairs``
+     - ceil(min(``trap_sgpr_count``, 128) / 2)
+   * - ``lds_base``, ``lds_beats``
+     - ``trap_lds_base[15:6]``, ``trap_lds_size[16:6]``
+   * - ``sgpr_error``
+     - ``trap_sgpr_count`` > 128
+
+Each record also holds five flags: active, partition finished, partition
+flushed, collector finished and LDS finished. A part that moves nothing
+starts out finished (no VGPRs, no LDS). For a restore the partition is
+flushed from the start.
+
+- The partition is finished by its ``done_valid`` pulse.
+- A save's partition stream is flushed when its last beat has been taken on
+  ``mem_wr``.
+- A save's collector or LDS part is finished when its last beat has been
+  taken on ``mem_wr``. The unit itself goes idle once the arbiter has taken
+  its last word, so it may start the next trap before that beat leaves. Save
+  traps therefore wait in a second queue of each unit, in start order, for
+  their last beat.
+- A restore's collector or LDS part is finished by the unit's done pulse,
+  which follows the last write taken at its port.
+
+The collector and the LDS staging each take the oldest trap of their order
+queue once they are idle. The start is registered, and a start is never
+issued in the cycle after another, because the unit's busy flag only rises
+then.
+
+A record with all flags set completes. ``trap_done_valid`` pulses in the
+next cycle with the SIMD, the wave and the error, which is ``sgpr_error`` or
+the partition's ``table_error`` at that time. When two records complete
+together the lower SIMD goes first. The record is freed with the pulse, and
+a command for that SIMD may be accepted in the following cycle.
+``trap_count`` counts completions for the ring TRAP_COUNT register and wraps
+at 32 bits.
+
+The command reaches the partition's pins through the skid buffer, the
+command register and the slice's skid buffer, one flop more than the
+notifications take through ``engine_notify``. Every notification that
+precedes the trap at the pins is therefore in the return table before the
+partition sees the command.
+
+Address generation
+------------------
+
+Every stream's beats are consecutive 64-byte blocks, so each stream keeps
+one address counter in bits 47:6. It is loaded when the stream starts and
+counts up on every beat the arbiter grants (save) or every read issued
+(restore). A stream never saves and restores at the same time, so one
+counter serves both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - stream
+     - first beat (byte address)
+     - beats
+   * - partition
+     - ``trap_base`` + 1,024
+     - 4 x ``vgpr_count``
+   * - collector
+     - ``trap_base``
+     - 1 + ceil(``pairs`` / 8)
+   * - LDS
+     - ``trap_base`` + 1,024 + 256 x ``vgpr_count``
+     - ``trap_lds_size`` / 64
+
+For a restore the stream's beat count is loaded as its number of reads to
+issue. A stream may issue when reads remain and it holds a credit. One read
+is issued per cycle, round robin over the eligible streams, into the
+``mem_rd`` skid buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - stream
+     - credits at start
+     - returned
+   * - partition
+     - 128
+     - one for every ``restore_credit`` pulse (one staging row written)
+   * - LDS
+     - 256
+     - 128 when a bank's read-out has issued its last read
+   * - collector
+     - none
+     - a trap needs at most 9 beats and the SRAM holds 16, so its reads are never held
+
+A partition's credits are reloaded at the start of every restore. The
+partition must therefore send its last ``restore_credit`` no later than its
+``done_valid``, or a late pulse would count against the next restore.
+
+Write arbiter
+-------------
+
+Each stream has a holding register of one word. A word that arrives while
+the register is empty is held. The next word of the same stream completes a
+beat, with the held word in bits 255:0, and the stream then requests the
+channel. A last word that finds the register empty requests alone and goes
+out with only its low 32 byte enables set; only the collector can end on
+such a word. The requesting streams are granted round robin, one beat per
+cycle, whenever the ``mem_wr`` skid buffer has its spare entry free. The
+granted word is taken from the stream in the same cycle, so a stream that
+holds a word and offers the next one moves both in that cycle.
+
+- One stream alone flows at one word per cycle, a beat every second cycle.
+- Two or more streams fill the channel at one beat per cycle.
+- Byte enables are set for whole 64-bit entries. Partition and LDS words
+  are always full. A collector word carries a mask of the entries present,
+  so the last SGPR beat enables only the pairs that exist.
+- Bytes whose enable is low carry no defined value.
+
+The skid buffer also carries each beat's stream and last flag. When the
+channel takes a beat with the last flag, a registered pulse one cycle later
+tells trap control that the stream is flushed.
+
+Restore distributor
+-------------------
+
+``mem_rsp`` returns are captured in a main register with a spare behind it.
+The main register sends its low word and then its high word on the shared
+256-bit restore bus, each in a cycle in which its destination is ready.
+``mem_rsp_ready`` is a flop. It is low in the cycle after every transfer and
+while the spare is full. At most one beat is therefore taken every two
+cycles, and with back-to-back returns the next beat is taken in the cycle
+the current one sends its high word, so the bus carries a word every cycle.
+The spare fills only when a destination stalls the bus. A return with an id
+above 5 has no destination and is dropped.
+
+The destinations are the four slice ports' restore skid buffers, the
+collector and the LDS staging. The bus drives the same data to all six, with
+a valid for each. Credits keep every destination able to take its words, so
+a stall lasts only as long as a destination's own pipeline needs.
+
+Scalar and state collector
+--------------------------
+
+The collector moves entry e of a trap through row e of its ``sram_128x64``.
+Entries 0 to 7 are the state record (index 0 PC, 1 EXEC, 2 MODE, 3 STATUS,
+4 to 7 kept as read). Entry 8 + k is SGPR pair k. A trap has at most 72
+entries. Rows 0 to 63 are the first half and rows 64 to 127 the second. A
+half is read out once it is full or holds the trap's last entry, so the
+read-out of the first half overlaps the filling of the second. The SRAM has
+one port. Writes always take it and reads use the cycles without a write.
+
+Save. The eight ``state_rd`` requests go out first. The ``sgpr_rd``
+requests follow once the eight state responses are in, so the two response
+ports never need the SRAM in the same cycle. Every request finds a free
+row, because the trap fits in the SRAM. Responses are flopped at the pins
+and written in the next cycle, in request order. The read-out reads four
+entries into a 256-bit word and offers it to the arbiter with a mask of the
+entries present. A word takes about six cycles, which is ample for at most
+18 words.
+
+Restore. A word from the restore bus is taken when the input register is
+empty and written as four entries in four cycles. Entries past the trap's
+last are dropped, and so is a whole word that lies past it (the second word
+of a short last beat). The read-out reads one entry at a time and pushes it
+into the ``state_wr`` skid buffer (entries 0 to 7) or the ``sgpr_wr`` skid
+buffer. A read is issued only when the target skid buffer has its spare
+entry free and no push is under way, so the push a cycle later always
+finds room. The collector is done when every entry has been pushed and both
+write ports have drained.
+
+LDS staging
+-----------
+
+Word i of a trap (32 bytes at LDS byte ``lds_base`` + 32i) sits in bank
+i[8], row i[7:0]. Each bank is two ``sram_256x128`` side by side, bits
+127:0 and 255:128. The banks work ping-pong in units of 256 words. A bank
+is read out once it is full or holds the trap's last word.
+
+Save. ``lds_rd`` requests go out in word order. A request may target a bank
+only once that bank's previous read-out has issued its last read, so a
+response never meets a read on the same macro. Responses are flopped at the
+pins and written in the next cycle.
+
+Restore. Words from the restore bus are always taken, flopped and written
+in the next cycle. The LDS credits in address generation keep them out of a
+bank that is still being read. When a bank's read-out issues its last read,
+a pulse returns the bank's 128 beats of credit.
+
+Read-out runs at one word per cycle into a three-entry queue. A read is
+issued only while the queue's occupancy plus the read in flight is below
+three, which does not depend on the cycle's output ready and still sustains
+a word per cycle. The queue's first entry drives the ``lds_wr`` pins on a
+restore and the LDS save stream on a save. The restore is done once the
+last word has been taken by ``lds_wr``.
+
+Slice ports
+-----------
+
+Each partition has a register slice in the north band directly above its
+pins. The command, save and restore streams pass through two-entry skid
+buffers. ``done_valid``, ``restore_credit``, ``table_error`` and
+``table_error_clear`` pass through one flop each. The partition's
+``done_wave`` is not used, because trap control keeps the wave in its record.
+
+Ports and reset
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - port group
+     - registration at the pins
+   * - ``trap_*`` command, ``mem_wr``, ``mem_rd``, ``sgpr_rd``, ``sgpr_wr``, ``state_rd``, ``state_wr``, ``lds_rd``
+     - two-entry skid buffer
+   * - ``mem_rsp``
+     - main register and spare, registered ready as above
+   * - ``lds_wr``
+     - first entry of the LDS read-out queue, registered valid
+   * - ``sgpr_rsp``, ``state_rsp``, ``lds_rsp``
+     - input flops, used once ``engine_ready`` has been high for a cycle
+   * - ``trap_done_*``
+     - flops
+   * - ``rf0_*`` to ``rf3_*``
+     - straight to the partition, whose pins are flopped
+   * - ``vmem_*``
+     - ``engine_notify``
+   * - ``ring_*``
+     - ``engine_ring_node``
+
+Every top unit is reset by ``top_rst_n`` from ``engine_reset``. Only control
+registers have a reset. Data registers, the trap records and the holding
+registers have none and are never read before they are written. Every
+valid and ready output of the top is low during reset. The response inputs
+are flopped at the pins and counted only from the cycle after
+``engine_ready`` rises, because a response flopped in the cycle in which it
+rose was sent while it was still low.
+
+Wide data registers with an enable (holding registers, records, address
+counters, the distributor's beat registers, the collector's word and input
+registers, the LDS input register and queue entries) are clocked through
+``clock_gate``, whose test enable is ``scan_en``. ``scan_in[4i+j]`` goes to
+partition i's chain j and its ``scan_out[j]`` to ``scan_out[4i+j]``.
+``scan_out[16]``, the ring clock chain, is low until scan insertion.

@@ -1,0 +1,83 @@
+// Three-entry output queue for SRAM words that arrive the cycle after their read.
+module engine_read_queue #(
+  parameter int WIDTH = 256
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             reserve,    // SRAM read issued this cycle
+  output logic             room,
+  input  logic [WIDTH-1:0] fill_data,  // read data, one cycle after reserve
+  input  logic             target,     // output that receives the entries
+  output logic [1:0]       out_valid,
+  input  logic [1:0]       out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             empty
+);
+
+  logic             pending;
+  logic [1:0]       used;
+  logic [1:0]       used_after_pop;
+  logic [1:0]       used_next;
+  logic             pop;
+  logic [2:0]       load;
+  logic [2:0]       entry_clk;
+  logic [WIDTH-1:0] entry [3];
+  logic [WIDTH-1:0] entry_next [3];
+
+  assign pop = |(out_valid & out_ready);
+  assign used_after_pop = used - {1'b0, pop};
+  assign used_next = used_after_pop + {1'b0, pending};
+
+  // The room check ignores this cycle's pop, so the output ready never reaches
+  // the SRAM read enable. Three entries still sustain one word per cycle.
+  assign room = ({1'b0, used} + {2'b00, pending}) < 3'd3;
+  assign empty = (used == 2'd0) && !pending;
+
+  // OCCUPANCY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      used <= 2'd0;
+      out_valid <= 2'b00;
+    end else begin
+      pending <= reserve;
+      used <= used_next;
+      out_valid[0] <= (used_next != 2'd0) && !target;
+      out_valid[1] <= (used_next != 2'd0) && target;
+    end
+  end
+
+  // ENTRY SHIFT AND FILL
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      if (pop && (i + 1 < int'(used))) begin
+        load[i] = 1'b1;
+        entry_next[i] = entry[(i + 1) % 3];
+      end else begin
+        load[i] = pending && (i == int'(used_after_pop));
+        entry_next[i] = fill_data;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (load[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= entry_next[i];
+    end
+
+    assign entry[i] = stored;
+  end
+
+  assign out_data = entry[0];
+
+endmodule
