@@ -93,7 +93,7 @@ module engine_trap_control (
   logic         accept;
   logic [3:0]   accept_simd;
 
-  trap_record_t record [4];
+  trap_record_t [3:0] record;
   trap_record_t head_record;
   logic [3:0]   record_clk;
   logic [3:0]   record_active;
