@@ -1,6 +1,6 @@
 // Wave context save and restore engine of one compute unit.
 module context_engine #(
-  parameter int RETURN_TABLE_DEPTH = 64,
+  parameter int RETURN_TABLE_DEPTH = 48,
   localparam int TAG_WIDTH = $clog2(RETURN_TABLE_DEPTH)
 ) (
   // CLOCKS AND RESETS
@@ -293,9 +293,9 @@ module context_engine #(
   assign unused_scan_in = scan_in[16];
 
   // PARTITION 0
-  simd_slice #(
-    .RETURN_TABLE_DEPTH (RETURN_TABLE_DEPTH)
-  ) u_slice0 (
+  // Each partition is one hardened block and takes no parameter override,
+  // so RETURN_TABLE_DEPTH here must equal the default in simd_slice.
+  simd_slice u_slice0 (
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n[0]),
     .scan_en           (scan_en),
@@ -345,9 +345,7 @@ module context_engine #(
   );
 
   // PARTITION 1
-  simd_slice #(
-    .RETURN_TABLE_DEPTH (RETURN_TABLE_DEPTH)
-  ) u_slice1 (
+  simd_slice u_slice1 (
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n[1]),
     .scan_en           (scan_en),
@@ -397,9 +395,7 @@ module context_engine #(
   );
 
   // PARTITION 2
-  simd_slice #(
-    .RETURN_TABLE_DEPTH (RETURN_TABLE_DEPTH)
-  ) u_slice2 (
+  simd_slice u_slice2 (
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n[2]),
     .scan_en           (scan_en),
@@ -449,9 +445,7 @@ module context_engine #(
   );
 
   // PARTITION 3
-  simd_slice #(
-    .RETURN_TABLE_DEPTH (RETURN_TABLE_DEPTH)
-  ) u_slice3 (
+  simd_slice u_slice3 (
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n[3]),
     .scan_en           (scan_en),

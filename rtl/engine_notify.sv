@@ -1,6 +1,6 @@
 // Two-stage pipeline of the vector memory notifications to the four partitions.
 module engine_notify #(
-  parameter int RETURN_TABLE_DEPTH = 64,
+  parameter int RETURN_TABLE_DEPTH = 48,
   localparam int TAG_WIDTH = $clog2(RETURN_TABLE_DEPTH)
 ) (
   input  logic                 core_clk,

@@ -1,6 +1,6 @@
 // Save and restore partition for one SIMD.
 module simd_slice #(
-  parameter int RETURN_TABLE_DEPTH = 64,
+  parameter int RETURN_TABLE_DEPTH = 48,
   localparam int TAG_WIDTH = $clog2(RETURN_TABLE_DEPTH)
 ) (
   input  logic                 core_clk,

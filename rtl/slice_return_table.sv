@@ -1,6 +1,6 @@
 // Outstanding vector memory returns, and the table half of the save-issue decision.
 module slice_return_table #(
-  parameter int RETURN_TABLE_DEPTH = 64,
+  parameter int RETURN_TABLE_DEPTH = 48,
   localparam int TAG_WIDTH = $clog2(RETURN_TABLE_DEPTH)
 ) (
   input  logic                 clk,
