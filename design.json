@@ -55,6 +55,16 @@
  "bench": {
   "top": "context_engine_tb",
   "files": [
+   "tb/tb_pkg.sv",
+   "tb/tb_rf_model.sv",
+   "tb/tb_notify_driver.sv",
+   "tb/tb_memory_model.sv",
+   "tb/tb_scalar_port.sv",
+   "tb/tb_lds_model.sv",
+   "tb/tb_ring_master.sv",
+   "tb/tb_scoreboard.sv",
+   "tb/tb_protocol_checker.sv",
+   "tb/tb_watchdog.sv",
    "tb/context_engine_tb.sv"
   ],
   "inc": [],
@@ -71,7 +81,9 @@
    "+test=core_reset",
    "+test=ring_reset",
    "+test=ring",
-   "+test=tag_error"
+   "+test=tag_error",
+   "+test=limits",
+   "+test=random"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+import os
+import sys
+import unittest
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import context_engine_model as model
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def trap(restore, simd, wave, vgpr_count, base, **options):
+    fields = dict(lanes=64, sgpr_count=0, lds_base=0, lds_size=0)
+    fields.update(options)
+    return model.Trap(restore, simd, wave, fields["lanes"], base, vgpr_count, fields["sgpr_count"],
+                      fields["lds_base"], fields["lds_size"])
+
+
+class ModelTest(unittest.TestCase):
+
+    def test_round_trip(self):
+        engine = model.Engine()
+        engine.writeback(0, 3, 7)
+        engine.save(trap(False, 0, 3, 8, 0x1000, sgpr_count=9, lds_base=0x40, lds_size=128))
+        engine.restore(trap(True, 2, 5, 8, 0x1000, sgpr_count=9, lds_base=0x40, lds_size=128))
+        for vgpr in range(8):
+            for beat in range(4):
+                self.assertEqual(engine.row(2, 5, vgpr, beat), engine.row(0, 3, vgpr, beat))
+        self.assertEqual(engine.state_file(2, 5), engine.state_file(0, 3))
+        self.assertEqual(engine.sgpr_file(2, 5)[:10], engine.sgpr_file(0, 3)[:10])
+        self.assertNotEqual(engine.sgpr_file(2, 5)[10], engine.sgpr_file(0, 3)[10])
+
+    def test_partial_wave_keeps_upper_lanes(self):
+        engine = model.Engine()
+        engine.preload(0x8000, 3, 2)
+        before = engine.row(1, 1, 1, 2)
+        writes = engine.restore(trap(True, 1, 1, 2, 0x8000, lanes=37))
+        after = engine.row(1, 1, 1, 2)
+        masks = [mask for vgpr, beat, data, mask in writes["rf"] if vgpr == 1]
+        self.assertEqual(masks, [0xFFFF, 0xFFFF, 0x001F, 0x0000])
+        upper = sum(0xFFFFFFFF << (32 * i) for i in range(5, 16))
+        self.assertEqual(after & upper, before & upper)
+        self.assertEqual(after & ~upper & ((1 << 512) - 1), engine.read_beat(0x8000 + 1024 + 256 + 128) & ~upper)
+
+    def test_sgpr_beats_and_enables(self):
+        engine = model.Engine()
+        collector, _, _ = engine.save(trap(False, 0, 0, 0, 0, sgpr_count=21))
+        self.assertEqual([address for address, _, _ in collector], [0, 64, 128])
+        self.assertEqual(collector[2][2], 0x0000_0000_00FF_FFFF)
+        self.assertEqual(model.sgpr_pairs(200), 64)
+        self.assertEqual(model.sgpr_pairs(0), 0)
+
+    def test_trap_errors(self):
+        program = model.Program("check", 1, 1000)
+        program.load(0, 2, 10, tag=5, hold=True)
+        program.release(0, 5)
+        program.load(0, 2, 11, tag=5, hold=True)
+        first = program.save(1, 0, 1, 0, sgpr_count=129)
+        program.raw_issue(0, 3, 20, 5)
+        second = program.save(0, 2, 1, 0x4_0000)
+        program.evaluate()
+        self.assertTrue(program.traps[first].expect_error)
+        self.assertTrue(program.traps[second].expect_error)
+        self.assertEqual(program.engine.table_error, [True, False, False, False])
+
+    def test_cases_match_the_model(self):
+        for run in model.RUNS:
+            program = run()
+            program.evaluate()
+            expected = ["%064x" % program.encode(op) for op in program.ops]
+            with open(os.path.join(CASES, program.name + ".hex")) as handle:
+                lines = [line for line in handle.read().splitlines() if not line.startswith("//")]
+            self.assertEqual(lines, expected, program.name)
+
+
+if __name__ == "__main__":
+    unittest.main()
