@@ -17,3 +17,11 @@ sdc = ["constraints/simd_slice.shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# The bench stands at the top, whose own SRAMs need their models here.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
