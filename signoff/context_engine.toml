@@ -31,3 +31,25 @@ name = "simd_slice"
 lef = "build/simd_slice/views/simd_slice.lef"
 gds = "build/simd_slice/final.gds"
 lib = { slow = "build/simd_slice/views/simd_slice_SS.lib", fast = "build/simd_slice/views/simd_slice_FF.lib", typical = "build/simd_slice/views/simd_slice_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched by location after global placement; the RTL ties scan_out low"
+
+# Ring node handshake between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_index", "u_ring_node.hold_write", "u_ring_node.hold_data"]
+reason = "ring-side access held still while the request is high; the core side loads from it only on accept, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_holding"]
+reason = "core-side result held still while the acknowledge is high; the ring side sends it only once the synchronized acknowledge is high"
