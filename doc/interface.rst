@@ -242,6 +242,13 @@ Read
 
 A save reads the beats of VGPRs 0 to ``vgpr_count`` - 1 of its wave in the order (0, 0), (0, 1), ... (``vgpr_count`` - 1, 3), each exactly once and whatever the wave's lane count.
 
+Once a save has put its first read on ``rf_rd_valid``, the read of its next beat is on ``rf_rd_valid`` in every cycle n unless one of these holds it:
+
+- ``rf_rd_busy`` was high in cycle n-2.
+- A writeback to that VGPR of the wave was announced in cycle n-2.
+- A return table entry of the wave covers the VGPR. An entry cleared by a ``vmem_return`` at the top pins in cycle t may hold the read up to cycle t+5.
+- The staging bank of that row (rows 64k to 64k+63 use bank k mod 2) still holds rows of the save that have not been read out.
+
 Writeback announcement
 ----------------------
 
@@ -284,6 +291,8 @@ A command is accepted in a cycle with ``trap_valid`` and ``trap_ready`` high, in
 The collector and the LDS staging each serve one trap at a time, in order of acceptance. Every trap moves the state record (eight state entries), ceil(min(``trap_sgpr_count``, 128) / 2) SGPR pairs, ``trap_vgpr_count`` VGPRs and ``trap_lds_size`` bytes of LDS. A count of zero moves nothing of that kind.
 
 ``trap_done_valid`` pulses once for every accepted trap, with ``trap_done_simd``, ``trap_done_wave`` and ``trap_done_error``.
+
+Between pulses, ``trap_done_simd``, ``trap_done_wave`` and ``trap_done_error`` hold the values of the last pulse. From a core reset until the first completion after it they are 0.
 
 - A save completes once every beat of its streams has been accepted on ``mem_wr``.
 - A restore completes once every register file row, SGPR pair, state entry and LDS word of the trap has been written on its port.

@@ -321,7 +321,7 @@ PREDICTED = 0xFFFF
 
 # traffic profiles of MODE
 READY_ALWAYS, READY_LIGHT, READY_HEAVY, READY_STALLS = 0, 1, 2, 3
-RETURN_BACK_TO_BACK, RETURN_RANDOM, RETURN_LONG_GAPS = 0, 1, 2
+RETURN_BACK_TO_BACK, RETURN_RANDOM, RETURN_LONG_GAPS, RETURN_EARLIEST = 0, 1, 2, 3
 LATENCY_SHORT, LATENCY_RANDOM, LATENCY_LONG = 0, 1, 2
 BUSY_NONE, BUSY_LIGHT, BUSY_STALLS, BUSY_PREDICTED, BUSY_HEAVY = 0, 1, 2, 3, 4
 WRITEBACK_NONE, WRITEBACK_BACKGROUND, WRITEBACK_PREDICTED = 0, 1, 2
@@ -613,6 +613,28 @@ def run_drain():
         program.save(simd, 8 + simd, RETURN_TABLE_DEPTH + 2, region(20 + simd))
     program.wait_idle()
 
+    # every tag of every table again, now with a free VGPR after each load and the tags in
+    # falling order up the save, so that tag 0 (four VGPRs) stays valid to the end; each load
+    # is written when the save reaches it, and the save streams through the free VGPRs while
+    # the later entries of its wave are valid
+    for simd in range(4):
+        vgpr = 3
+        for position in range(RETURN_TABLE_DEPTH):
+            tag = RETURN_TABLE_DEPTH - 1 - position
+            count = 4 - tag % 4
+            program.load(simd, 6, vgpr, count, tag=tag, delay=PREDICTED, lag=position % 3)
+            vgpr += count + 1
+    for simd in range(4):
+        program.save(simd, 6, vgpr, region(24 + simd))
+    program.wait_idle()
+
+    # an issue in the cycle before its wave's trap, written 20 cycles later, which the save
+    # reaches first unless the issue is in the table before the save starts
+    for simd in range(4):
+        program.load(simd, 1 + simd, 0, 2, delay=20)
+        program.save(simd, 1 + simd, 4, region(28 + simd))
+    program.wait_idle()
+
     # one read-port busy pulse at each of ten cycles around the first save read
     program.mode(busy=BUSY_PREDICTED, writeback=WRITEBACK_PREDICTED)
     for step in range(10):
@@ -636,6 +658,13 @@ def run_restore_sizes():
     program.restore(0, 4, 24, region(1), sgpr_count=9)
     program.restore(1, 5, 1, region(0), sgpr_count=1)
     program.restore(3, 6, 100, region(2), sgpr_count=0)
+    program.wait_idle()
+    # returns in the cycle after their request, the earliest the interface allows, and
+    # restores following each other on every SIMD
+    program.mode(mem_rsp=RETURN_EARLIEST)
+    for simd in range(4):
+        program.restore(simd, 8 + simd, 1, region(0), sgpr_count=2)
+        program.restore(simd, 12 + simd, 24, region(1), sgpr_count=3, lds_base=0x40 * simd, lds_size=64)
     program.wait_idle()
     program.mode(mem_rsp=RETURN_RANDOM)
     program.restore(0, 7, 128, region(3), sgpr_count=128)
@@ -894,6 +923,31 @@ def run_tag_error():
     program.wait_idle()
     program.ring(True, ERROR_CLEAR, 0x8)
     program.save(3, 5, 4, region(6))
+    program.wait_idle()
+    program.ring(False, STATUS, mask=IDLE_STATUS)
+
+    # every tag of every table: a return and a reissue in one cycle are accepted, and an
+    # issue to the tag while the new load is outstanding raises the error
+    program.ring(True, ERROR_CLEAR, 0xF)
+    for simd in range(4):
+        for tag in range(RETURN_TABLE_DEPTH):
+            program.load(simd, 9, tag, 1, tag=tag, delay=5, hold=True)
+    program.delay(400)
+    for simd in range(4):
+        for tag in range(RETURN_TABLE_DEPTH):
+            program.release(simd, tag)
+            program.load(simd, 10, 2 * tag, 2, tag=tag, delay=5, hold=True)
+    program.delay(400)
+    program.ring(False, STATUS, mask=IDLE_STATUS)
+    for tag in range(RETURN_TABLE_DEPTH):
+        for simd in range(4):
+            program.raw_issue(simd, 11, 3 * tag, tag)
+        program.delay(8)
+        program.ring(False, STATUS, mask=IDLE_STATUS)
+        program.ring(True, ERROR_CLEAR, 0xF)
+    for simd in range(4):
+        for tag in range(RETURN_TABLE_DEPTH):
+            program.release(simd, tag)
     program.wait_idle()
     program.ring(False, STATUS, mask=IDLE_STATUS)
 

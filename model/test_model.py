@@ -64,6 +64,20 @@ class ModelTest(unittest.TestCase):
         self.assertTrue(program.traps[second].expect_error)
         self.assertEqual(program.engine.table_error, [True, False, False, False])
 
+    def test_tag_sweep_expects_every_error(self):
+        program = model.run_tag_error()
+        program.evaluate()
+        raised = [op[2] for op in program.ops if op[0] == "RING" and op[1][1] == model.STATUS
+                  and op[2] == 0x000F_0001]
+        self.assertEqual(len(raised), model.RETURN_TABLE_DEPTH)
+
+    def test_drain_holds_every_tag_of_every_table(self):
+        program = model.run_drain()
+        tags = {(fields & 3, (fields >> 16) & 255) for name, fields, _ in program.ops
+                if name == "LOAD" and (fields >> 24) & 0xFFFF == model.PREDICTED
+                and (fields >> 16) & 255 != model.AUTO_TAG}
+        self.assertEqual(len(tags), 4 * model.RETURN_TABLE_DEPTH)
+
     def test_cases_match_the_model(self):
         for run in model.RUNS:
             program = run()

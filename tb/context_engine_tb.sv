@@ -222,8 +222,8 @@ module context_engine_tb;
   );
 
   tb_scoreboard u_scoreboard (
-    .clk(core_clk), .done_valid(trap_done_valid), .done_simd(trap_done_simd), .done_wave(trap_done_wave),
-    .done_error(trap_done_error)
+    .clk(core_clk), .engine_ready(engine_ready), .done_valid(trap_done_valid), .done_simd(trap_done_simd),
+    .done_wave(trap_done_wave), .done_error(trap_done_error)
   );
 
   tb_protocol_checker u_checker (.*);
@@ -470,6 +470,7 @@ module context_engine_tb;
       trap_lds_base <= 16'(traps[next_trap].lds_base);
       trap_lds_size <= 17'(traps[next_trap].lds_size);
       if (trap_ready) begin
+        if (last_issue_cycle[traps[next_trap].simd][traps[next_trap].wave] + 1 == cycle) traps_after_issue++;
         traps[next_trap].status = TRAP_ACCEPTED;
         traps[next_trap].accept_cycle = cycle;
         traps[next_trap].last_cycle = cycle;

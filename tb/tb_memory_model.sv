@@ -134,6 +134,7 @@ module tb_memory_model (
     request.address = address;
     case (mode_mem_rsp)
       RETURN_BACK_TO_BACK: request.due = cycle + 4;
+      RETURN_EARLIEST: request.due = cycle + 1;
       RETURN_RANDOM: request.due = cycle + longint'($urandom_range(24, 4));
       default: request.due = cycle + longint'($urandom_range(60, 4));
     endcase

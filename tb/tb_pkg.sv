@@ -8,7 +8,7 @@ package tb_pkg;
   localparam int TAG_WIDTH = $clog2(RETURN_TABLE_DEPTH);
   localparam int PROGRAM_DEPTH = 4096;
   localparam int MAX_TRAPS = 256;
-  localparam int MAX_LOADS = 512;
+  localparam int MAX_LOADS = 1024;
   localparam int MAX_ERRORS = 20;
   localparam logic [31:0] ERROR_CODE = 32'hDEAD_C0DE;
   localparam logic [7:0] UNWRITTEN_BYTE = 8'hEE;
@@ -39,6 +39,7 @@ package tb_pkg;
   localparam int RETURN_BACK_TO_BACK = 0;
   localparam int RETURN_RANDOM = 1;
   localparam int RETURN_LONG_GAPS = 2;
+  localparam int RETURN_EARLIEST = 3;
   localparam int LATENCY_SHORT = 0;
   localparam int LATENCY_RANDOM = 1;
   localparam int LATENCY_LONG = 2;
@@ -509,6 +510,59 @@ package tb_pkg;
 
   longint unsigned last_issue_cycle [4][16];  // by SIMD and wave, at the pins
 
+  // RETURN TABLES AS SEEN AT THE PINS
+  // The last entry cleared from each tag is kept with the cycle of its return,
+  // because the design may hold a read for LATENCY_LIMIT cycles after it.
+  localparam int LATENCY_LIMIT = 6;
+
+  typedef struct {
+    bit valid;
+    int wave;
+    int vgpr;
+    int count;
+    longint unsigned return_cycle;
+  } entry_t;
+
+  entry_t table_entries [4][RETURN_TABLE_DEPTH];
+  entry_t cleared_entries [4][RETURN_TABLE_DEPTH];
+
+  function automatic bit entry_covers(entry_t entry, int wave, int vgpr);
+    return entry.wave == wave && vgpr >= entry.vgpr && vgpr < entry.vgpr + entry.count;
+  endfunction
+
+  function automatic bit covered(int simd, int wave, int vgpr);
+    for (int t = 0; t < RETURN_TABLE_DEPTH; t++) begin
+      if (table_entries[simd][t].valid && entry_covers(table_entries[simd][t], wave, vgpr)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // an entry that may still hold a save read that is on the bus in cycle now
+  function automatic bit table_may_hold(int simd, int wave, int vgpr, longint unsigned now);
+    if (covered(simd, wave, vgpr)) return 1'b1;
+    for (int t = 0; t < RETURN_TABLE_DEPTH; t++) begin
+      if (cleared_entries[simd][t].valid && entry_covers(cleared_entries[simd][t], wave, vgpr)
+          && cleared_entries[simd][t].return_cycle + LATENCY_LIMIT > now) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // another entry of the wave above the VGPR, which a faulty match could take for this one
+  function automatic bit entry_beyond(int simd, int wave, int vgpr);
+    for (int t = 0; t < RETURN_TABLE_DEPTH; t++) begin
+      if (table_entries[simd][t].valid && table_entries[simd][t].wave == wave
+          && table_entries[simd][t].vgpr > vgpr) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void table_clear(int simd);
+    for (int t = 0; t < RETURN_TABLE_DEPTH; t++) begin
+      table_entries[simd][t].valid = 1'b0;
+      cleared_entries[simd][t].valid = 1'b0;
+    end
+  endfunction
+
   // RING REQUESTS
   typedef struct {
     bit write;
@@ -538,6 +592,9 @@ package tb_pkg;
   longint unsigned returned_cycle;
   int latency_checks;
   int latency_worst;
+  int reads_due;                        // save reads that nothing announced could hold
+  int reads_due_beyond;                 // the same, with a later entry of the wave valid
+  int traps_after_issue;                // traps accepted in the cycle after their wave's issue
   bit figure_printed;
 
   // RESET STATE
@@ -570,6 +627,9 @@ package tb_pkg;
     returned_cycle = 0;
     latency_checks = 0;
     latency_worst = 0;
+    reads_due = 0;
+    reads_due_beyond = 0;
+    traps_after_issue = 0;
     figure_printed = 1'b0;
     mode_mem_wr = READY_ALWAYS;
     mode_mem_rd = READY_ALWAYS;
@@ -585,6 +645,7 @@ package tb_pkg;
         scalar_ready[simd][wave] = 1'b0;
         last_issue_cycle[simd][wave] = 0;
       end
+      table_clear(simd);
     end
     for (int i = 0; i < 16384; i++) lds_words[i] = lds_word(i);
     memory_data.delete();
@@ -623,6 +684,8 @@ package tb_pkg;
     $display("return-to-read checks %0d, worst %0d cycles; predicted busy reads %0d, first reads %0d, writes %0d; predicted writebacks %0d; tags reused at return %0d",
              latency_checks, latency_worst, busy_predicted_reads, busy_first_reads, busy_predicted_writes,
              writebacks_predicted, tags_reused_at_return);
+    $display("save reads due %0d, with a later entry of the wave valid %0d; traps in the cycle after their wave's issue %0d",
+             reads_due, reads_due_beyond, traps_after_issue);
     require(done > 0, "no trap completed");
     if (test_name == "workload") require(figure_printed, "vgpr_save_cycles not measured");
     if (test_name == "drain") begin
@@ -630,8 +693,11 @@ package tb_pkg;
       require(busy_first_reads >= 10, "busy not swept over the first save reads");
       require(busy_predicted_reads > 0 && busy_predicted_writes > 0, "no busy announced next to a transfer");
       require(writebacks_predicted > 0, "no writeback announced next to a save read");
+      require(reads_due_beyond >= 1000, "too few save reads timed while later entries of the wave were valid");
+      require(traps_after_issue >= 4, "no trap in the cycle after its wave's issue");
     end
-    if (test_name == "tag_error") require(tags_reused_at_return > 0, "no tag reused in the cycle of its return");
+    if (test_name == "tag_error")
+      require(tags_reused_at_return >= 4 * RETURN_TABLE_DEPTH, "not every tag reused in the cycle of its return");
     if (test_name == "ring") begin
       require(ring_accesses > 100 && ring_forwards > 100, "too little ring traffic");
       require(ring_error_answers > 0 && ring_normal_answers > 0, "core resets did not meet both outcomes of the handshake");

@@ -74,7 +74,6 @@ module tb_protocol_checker (
 );
   import tb_pkg::*;
 
-  localparam int LATENCY_LIMIT = 6;
   localparam int INTERFACES = 8;
 
   logic [3:0] rd_valid;
@@ -99,15 +98,6 @@ module tb_protocol_checker (
   assign wb_wave = {rf3_wb_wave, rf2_wb_wave, rf1_wb_wave, rf0_wb_wave};
   assign wb_vgpr = {rf3_wb_vgpr, rf2_wb_vgpr, rf1_wb_vgpr, rf0_wb_vgpr};
 
-  // RETURN TABLES AS SEEN AT THE PINS
-  typedef struct {
-    bit valid;
-    int wave;
-    int vgpr;
-    int count;
-  } entry_t;
-
-  entry_t table_entries [4][RETURN_TABLE_DEPTH];
   longint unsigned issued_at [4][16];
 
   // SAVE POSITION AND LATENCY CHECKS
@@ -151,7 +141,6 @@ module tb_protocol_checker (
 
   initial begin
     for (int s = 0; s < 4; s++) begin
-      for (int t = 0; t < RETURN_TABLE_DEPTH; t++) table_entries[s][t].valid = 1'b0;
       for (int w = 0; w < 16; w++) issued_at[s][w] = 0;
       check_open[s] = 1'b0;
       last_row[s] = -1;
@@ -165,14 +154,6 @@ module tb_protocol_checker (
     rd_busy_last = '0;
     wb_valid_last = '0;
   end
-
-  function automatic bit covered(int simd, int wave, int vgpr);
-    for (int t = 0; t < RETURN_TABLE_DEPTH; t++) begin
-      if (table_entries[simd][t].valid && table_entries[simd][t].wave == wave && vgpr >= table_entries[simd][t].vgpr
-          && vgpr < table_entries[simd][t].vgpr + table_entries[simd][t].count) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
 
   function automatic bit raw_issue_now();
     for (int i = 0; i < load_total; i++) begin
@@ -272,7 +253,7 @@ module tb_protocol_checker (
     // SENDER RULES
     if (!core_rst_n) begin
       for (int s = 0; s < 4; s++) begin
-        for (int t = 0; t < RETURN_TABLE_DEPTH; t++) table_entries[s][t].valid = 1'b0;
+        table_clear(s);
         check_open[s] = 1'b0;
       end
     end
@@ -303,6 +284,10 @@ module tb_protocol_checker (
       if (int'(vmem_return_tag) < RETURN_TABLE_DEPTH) begin
         entry = table_entries[vmem_return_simd][vmem_return_tag];
         table_entries[vmem_return_simd][vmem_return_tag].valid = 1'b0;
+        if (entry.valid) begin
+          cleared_entries[vmem_return_simd][vmem_return_tag] = entry;
+          cleared_entries[vmem_return_simd][vmem_return_tag].return_cycle = cycle;
+        end
       end
       if (entry.valid) begin
         for (int v = entry.vgpr; v < entry.vgpr + entry.count; v++) begin

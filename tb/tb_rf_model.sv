@@ -39,6 +39,8 @@ module tb_rf_model (
   int sweep_trap;                       // save whose first reads the busy sweep is on
   int sweep_step;
   int sweep_countdown;
+  int room_trap;                        // save whose staging room is known
+  int room_rows;                        // rows it may read without waiting for a bank
 
   initial begin
     wb_landing_next = 1'b0;
@@ -50,6 +52,8 @@ module tb_rf_model (
     sweep_trap = -1;
     sweep_step = 0;
     sweep_countdown = -1;
+    room_trap = -1;
+    room_rows = 128;
     rd_busy = 1'b0;
     wr_busy = 1'b0;
   end
@@ -84,6 +88,36 @@ module tb_rf_model (
       progress();
     end
     return lanes_to_bus(rf_rows[simd][row_index(wave, vgpr, beat)], vgpr, beat);
+  endfunction
+
+  // SAVE READ RATE
+  // Once a save has made its first read, its next beat must be on the bus in every cycle
+  // in which nothing can hold it: no read busy or writeback to that VGPR number announced
+  // for the cycle, no table entry of the wave covering it within LATENCY_LIMIT cycles of
+  // its return, and room in the staging bank. A bank counts as free once all 64 of the
+  // rows it held before have been accepted on mem_wr, which is long after its read-out.
+  function automatic void check_read_due(bit read_now, int wave, int vgpr, int beat);
+    int id;
+    int row;
+    bit due;
+    id = partition_trap(simd);
+    if (id < 0 || traps[id].restore || core_in_reset || !rst_n || !engine_ready) begin
+      room_trap = -1;
+      return;
+    end
+    row = traps[id].rf_rows;
+    if (room_trap != id) room_rows = 128;
+    due = row > 0 && !rd_busy_history[1] && !(wb_landing_next && int'(wb_vgpr_next) == row / 4)
+          && !table_may_hold(simd, traps[id].wave, row / 4, cycle) && row < room_rows;
+    if (due) begin
+      reads_due++;
+      if (entry_beyond(simd, traps[id].wave, row / 4)) reads_due_beyond++;
+      if (!read_now || wave != traps[id].wave || vgpr != row / 4 || beat != row % 4)
+        fail($sformatf("simd %0d: save read of wave %0d v%0d beat %0d held with nothing announced to hold it",
+                       simd, traps[id].wave, row / 4, row % 4));
+    end
+    room_trap = id;
+    room_rows = 64 * (2 + traps[id].mem_next[STREAM_VGPR] / 64);
   endfunction
 
   // RESTORE WRITE
@@ -182,6 +216,7 @@ module tb_rf_model (
     bit wr_busy_now;
 
     read_now = 1'b0;
+    check_read_due(rd_valid, int'(rd_wave), int'(rd_vgpr), int'(rd_beat));
     if (rd_valid) begin
       bus = read_row(int'(rd_wave), int'(rd_vgpr), int'(rd_beat));
       read_now = 1'b1;

@@ -2,12 +2,24 @@
 
 module tb_scoreboard (
   input logic       clk,
+  input logic       engine_ready,
   input logic       done_valid,
   input logic [1:0] done_simd,
   input logic [3:0] done_wave,
   input logic       done_error
 );
   import tb_pkg::*;
+
+  // the completion fields as last pulsed, which they hold until the next pulse
+  logic [1:0] held_simd;
+  logic [3:0] held_wave;
+  logic held_error;
+
+  initial begin
+    held_simd = '0;
+    held_wave = '0;
+    held_error = 1'b0;
+  end
 
   function automatic bit save_complete(int id);
     for (int stream = 0; stream < 3; stream++) begin
@@ -68,7 +80,21 @@ module tb_scoreboard (
 
   always @(negedge clk) begin
     int id;
+    if (engine_ready !== 1'b1 || core_in_reset) begin
+      held_simd = '0;
+      held_wave = '0;
+      held_error = 1'b0;
+    end else if (!done_valid && {done_simd, done_wave, done_error} != {held_simd, held_wave, held_error}) begin
+      fail($sformatf("trap_done fields changed to simd %0d wave %0d error %0d between pulses, last pulse simd %0d wave %0d error %0d",
+                     done_simd, done_wave, done_error, held_simd, held_wave, held_error));
+      held_simd = done_simd;
+      held_wave = done_wave;
+      held_error = done_error;
+    end
     if (done_valid) begin
+      held_simd = done_simd;
+      held_wave = done_wave;
+      held_error = done_error;
       id = -1;
       foreach (accepted[i]) begin
         if (trap_active(accepted[i]) && traps[accepted[i]].simd == int'(done_simd)) begin
