@@ -1,0 +1,29 @@
+# TOP: context_engine
+TOP_BUILD := build/context_engine
+TOP_RTL := $(shell if [ -f design.json ]; then python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"; else ls rtl/*.sv; fi)
+TOP_SDC := constraints/context_engine.func.sdc
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_BUILD)/model/simd_slice.lef
+TOP_SRAM_LIBS := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib
+# The partition is a black box at the top, but its SRAM wrapper is read with the rest.
+TOP_SYNTH_LIBS := $(TOP_SRAM_LIBS) $(KIT_LIB)/fakeram7_64x256.lib
+TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(SLICE_BUILD)/model/simd_slice_SS.lib
+
+# Timing-driven global placement stalled for over 10 minutes in its first
+# repair of the top's 46,000 nets, so the top is placed for wirelength and
+# routability and repaired at detailed placement.
+TOP_ENV := \
+  DESIGN=context_engine \
+  BUILD=$(TOP_BUILD) \
+  RTL_FILES="$(TOP_RTL)" \
+  BLACKBOXES=simd_slice \
+  BLACKBOX_PARAMETERS="RETURN_TABLE_DEPTH TAG_WIDTH" \
+  SDC_FILE=$(TOP_SDC) \
+  MACRO_LEF_FILES="$(TOP_MACRO_LEFS)" \
+  MACRO_LIB_FILES="$(TOP_MACRO_LIBS)" \
+  PARTITION_BUILD=$(SLICE_BUILD) \
+  PLACE_DENSITY=0.60 \
+  TIMING_DRIVEN=0 \
+  REPAIR_PASSES=2 \
+  MIN_ROUTING_LAYER=M2 \
+  MAX_ROUTING_LAYER=M7 \
+  STAGE_SETTINGS="DESIGN RTL_FILES BLACKBOXES BLACKBOX_PARAMETERS PLACE_DENSITY TIMING_DRIVEN REPAIR_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER"

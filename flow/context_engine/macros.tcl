@@ -1,0 +1,79 @@
+source flow/common/load.tcl
+read_db $build/floorplan.odb
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / 1000.0}]
+set core_x1 [expr {[$core xMax] / 1000.0}]
+set core_y0 [expr {[$core yMin] / 1000.0}]
+set core_y1 [expr {[$core yMax] / 1000.0}]
+set row_height 0.27
+set strip [expr {15 * $row_height}]
+set band_gap [expr {18 * $row_height}]
+set gap 5.0
+set west 30.0
+set east 105.0
+set lds_channel 10.0
+
+proc instance {name master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "no $master named $name"
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  puts [format "%-50s %9.3f %8.3f %s" [$inst getName] $x $y $orientation]
+}
+
+# PARTITIONS
+# SIMD 0 to 3 from west to east, RF pins south and stream pins north.
+set partition [[ord::get_db] findMaster simd_slice]
+set partition_width [expr {[$partition getWidth] / 1000.0}]
+set partition_height [expr {[$partition getHeight] / 1000.0}]
+set partition_y [expr {$core_y0 + $strip}]
+for {set simd 0} {$simd < 4} {incr simd} {
+  set x [expr {$core_x0 + $west + $gap + $simd * ($partition_width + $gap)}]
+  place [instance u_slice$simd simd_slice] $x $partition_y R0
+}
+
+# CHANNELS
+# The 5 um beside each partition and the 5 um between the partitions and the
+# band carry wiring only.
+proc block_placement {x0 y0 x1 y1} {
+  odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
+    [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]
+}
+set partition_top [expr {$partition_y + $partition_height}]
+set west_edge [expr {$core_x0 + $west}]
+set east_edge [expr {$core_x0 + $west + 5 * $gap + 4 * $partition_width}]
+for {set simd 0} {$simd <= 4} {incr simd} {
+  set x [expr {$west_edge + $simd * ($partition_width + $gap)}]
+  block_placement $x $partition_y [expr {$x + $gap}] $partition_top
+}
+block_placement $west_edge $partition_top $east_edge [expr {$partition_top + $band_gap}]
+
+# LDS SRAMS
+# Two facing pairs on the south edge of the east column, back to back, with
+# 18 um of LDS port and bank logic between them and the east pins. Low halves
+# west, high halves east. Bank 0 turns its pins east (MY), bank 1 west (R0),
+# so each pair shares a 10 um channel with its write mux and read select.
+# Address and control pins are at the north end, toward the band.
+set lds_width 16.72
+set low_x $east_edge
+set high_x [expr {$low_x + 2 * $lds_width + $lds_channel}]
+place [instance u_lds_staging.g_bank\[0\].u_low.u_macro fakeram_256x128] $low_x $core_y0 MY
+place [instance u_lds_staging.g_bank\[1\].u_low.u_macro fakeram_256x128] [expr {$low_x + $lds_width + $lds_channel}] $core_y0 R0
+place [instance u_lds_staging.g_bank\[0\].u_high.u_macro fakeram_256x128] $high_x $core_y0 MY
+place [instance u_lds_staging.g_bank\[1\].u_high.u_macro fakeram_256x128] [expr {$high_x + $lds_width + $lds_channel}] $core_y0 R0
+
+# COLLECTOR SRAM
+# On the west edge at the height of the band, pins east onto the band's rows
+# and its 12 um pin channel.
+set collector [instance u_state_collector.u_sram.u_macro fakeram7_128x64]
+place $collector $core_x0 [expr {$partition_top + $band_gap}] MY
+
+write_db $build/macros.odb

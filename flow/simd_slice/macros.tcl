@@ -1,0 +1,57 @@
+source flow/common/load.tcl
+read_db $build/floorplan.odb
+
+# STAGING MACROS
+# One row across the middle band, as two facing pairs. Bank A sits on the
+# outside of each pair with its pins turned east (R180), bank B on the inside
+# with its pins west (MX), so each pair shares the 12 um channel between them.
+# Both are flipped north to south, which puts the read data at the north end
+# toward the packer, the write data in the middle and address and control at
+# the south end.
+set roles [dict create \
+  a_low  $::env(MACRO_A_LOW) \
+  b_low  $::env(MACRO_B_LOW) \
+  a_high $::env(MACRO_A_HIGH) \
+  b_high $::env(MACRO_B_HIGH)]
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend macros $inst }
+}
+if {[llength $macros] != 4} {
+  error "expected four fakeram7_64x256, found [llength $macros]"
+}
+dict for {role name} $roles {
+  set found {}
+  foreach inst $macros {
+    if {[string map {\\ {}} [$inst getName]] eq $name} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "$role: no fakeram7_64x256 named $name"
+  }
+  dict set roles $role [lindex $found 0]
+}
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / 1000.0}]
+set core_x1 [expr {[$core xMax] / 1000.0}]
+set core_y0 [expr {[$core yMin] / 1000.0}]
+set core_y1 [expr {[$core yMax] / 1000.0}]
+set macro_width 33.25
+set macro_height 46.8
+set channel 12.0
+set row_height 0.27
+set y [expr {$core_y0 + round(($core_y1 - $core_y0 - $macro_height) / 2 / $row_height) * $row_height}]
+
+set places [list \
+  a_low  $core_x0 R180 \
+  b_low  [expr {$core_x0 + $macro_width + $channel}] MX \
+  a_high [expr {$core_x1 - 2 * $macro_width - $channel}] R180 \
+  b_high [expr {$core_x1 - $macro_width}] MX]
+foreach {role x orientation} $places {
+  set inst [dict get $roles $role]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  puts [format "%-7s %-40s %8.3f %8.3f %s" $role [$inst getName] $x $y $orientation]
+}
+
+write_db $build/macros.odb
