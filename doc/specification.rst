@@ -257,7 +257,7 @@ The partition core follows from its area and the 52% utilization (cells, taps an
 
 The south edge carries the register file pins, 1,085 of them (two 512-bit buses, a 16-bit mask and the addresses, busies and announcements). They are placed on M5 at about 0.2 um on average, one pin every fourth M5 track. The pin order interleaves the four bus quarters bit by bit, so the four inputs of each rotation mux lie within about 1 um.
 
-The four macros stand in one row across the middle band, as two facing pairs. The west pair is A-low and B-low (bits 0 to 255), the east pair A-high and B-high. Every fakeram pin is on one edge, so the left macro of a pair is mirrored to face its partner, and both are flipped so that ``rd_out`` lies at the north end of the pin edge and ``wd_in`` in the middle (R180 on the left, MX on the right). Each pair faces a 12 um pin channel that holds that half's write mux, read select and read flops, so every data bit goes to one channel only. The width is set by the vertical wiring. Save write data enters the channel from the adapter in the south, while restore write data comes down from the unpacker and read data goes up to the packer in the north. The worst cut, between the read pins and the north band, therefore carries 256 read nets, 256 restore write nets and about 20 address and control nets. M3 and M5 give 48.6 vertical tracks per um, so about 530 nets need 10.9 um at full use, and 12 um leaves them 91% full (est.). For that reason the M5 straps run over the macros, whose M4 power pins they join, and never over a pin channel. The read selects and read flops of a half (AO22x1 and SDFHx1, about 127 um2, est.) gather beside the 12.3 um run of ``rd_out`` pins and may spill into the north band directly above. The 12 um channels are inside the partition, so the top's 10 um limit does not bind them.
+The four macros stand in one row across the middle band, as two facing pairs. The west pair is A-low and B-low (bits 0 to 255), the east pair A-high and B-high. Every fakeram pin is on one edge, so the left macro of a pair is mirrored to face its partner, and both are flipped so that ``rd_out`` lies at the north end of the pin edge and ``wd_in`` in the middle (R180 on the left, MX on the right). Each pair faces a 12 um pin channel that holds that half's write mux, read select and read flops, so every data bit goes to one channel only. The width is set by the vertical wiring. Save write data enters the channel from the adapter in the south, while restore write data comes down from the unpacker and read data goes up to the packer in the north. The worst cut, between the read pins and the north band, therefore carries 256 read nets, 256 restore write nets and about 20 address and control nets. M3 and M5 give 48.6 vertical tracks per um, so about 530 nets need 10.9 um at full use, and 12 um leaves them 91% full (est.). The M5 straps still cross the channels, because the 8 um of rows in each channel reach their supply only through them, so the channel routes at about 91% of its vertical tracks less the straps (est.), which the partition's global route is to confirm. The read selects and read flops of a half (AO22x1 and SDFHx1, about 127 um2, est.) gather beside the 12.3 um run of ``rd_out`` pins and may spill into the north band directly above. The 12 um channels are inside the partition, so the top's 10 um limit does not bind them.
 
 .. list-table::
    :header-rows: 1

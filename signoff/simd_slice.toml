@@ -31,3 +31,30 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched by location after global placement; the RTL ties scan_out low"
+
+# Port budgets of the partition, derived in the specification (Port budgets)
+# from the top's floorplan: the top's RF budget plus its buffer strip, and the
+# north pins against the register slices above the partition.
+[[timing.port]]
+name = "rf_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
