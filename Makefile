@@ -188,7 +188,7 @@ ci: $(SS_LIBS)
 	  simd_slice:function "signoff run signoff/simd_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_BUILD)/simd_slice" \
 	  flow_simd_slice "$(MAKE) --no-print-directory ci-flow slice-place" \
 	  early/simd_slice "signoff run signoff/simd_slice.toml --early $(SLICE_BUILD)/placed.odb -j $(THREADS) --out $(CI_BUILD)/simd_slice.early" \
-	  synth_context_engine "$(MAKE) --no-print-directory top-synth slice-model" \
+	  synth_context_engine "$(MAKE) --no-print-directory top-synth" \
 	  early/context_engine "signoff run signoff/context_engine.toml --early $(TOP_BUILD)/synth.v -j $(THREADS) --out $(CI_BUILD)/context_engine.early" \
 	  floorplan_simd_slice "$(MAKE) --no-print-directory ci-floorplan" \
 	  reset_xcheck "python3 scripts/reset_xcheck.py && python3 scripts/reset_xcheck.py --self-test" \
