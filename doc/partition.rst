@@ -220,7 +220,7 @@ Command and completion
    * - Event
      - ``done_valid``
    * - save
-     - the cycle after the word with ``save_last`` is accepted at the pins
+     - the second cycle after the word with ``save_last`` is accepted at the pins
    * - restore
      - the cycle after the last ``rf_wr_valid``
    * - ``vgpr_count`` of 0
@@ -228,6 +228,11 @@ Command and completion
 
 ``cmd_ready`` is a flop that is high while no command is held. It falls in the
 cycle after a command is taken and rises in the cycle after ``done_valid``.
+
+The acceptance of the last save word is registered in the packer before it
+reaches the sequencer, so ``save_ready`` drives only the save skid buffer and
+that one flop in the cycle it arrives. Save completion therefore comes one
+cycle later than the acceptance would allow.
 
 Return table
 ------------

@@ -36,7 +36,7 @@ flops in the cycle it arrives.
      - four ``sram_256x128`` as two banks, ``lds_*`` ports
    * - ``engine_slice_port``
      - north band, one above each partition
-     - command, save and restore skid buffers, pulse flops
+     - command register, save and restore skid buffers, pulse flops
    * - ``engine_read_queue``
      - inside the LDS staging
      - three-entry queue behind an SRAM read
@@ -52,12 +52,18 @@ Trap control
 ------------
 
 A command at the ``trap_*`` pins enters the skid buffer. Its head is accepted
-when that SIMD has no trap in flight and the partition's command slice has
-its spare entry free. Commands leave in order, so a command for a busy SIMD
-holds back the ones behind it. On acceptance we write the SIMD's trap record,
-load the partition stream's address, push the SIMD number onto the collector
-order queue and, for a trap with LDS, onto the LDS order queue. The partition
-command leaves one cycle later through the register slice.
+when that SIMD has no trap in flight. Commands leave in order, so a command
+for a busy SIMD holds back the ones behind it. On acceptance we write the
+SIMD's trap record and the command registers, push the SIMD number onto the
+collector order queue and, for a trap with LDS, onto the LDS order queue.
+In the next cycle the command registers send the partition command to the
+register slice and start the partition stream in address generation. Both
+lie across the band from trap control, so they see flop outputs only.
+
+Trap control does not look at the register slice before it accepts. A SIMD's
+trap finishes only after its partition has sent ``done_valid``, and the
+partition has taken the command from the slice before that, so the slice is
+always empty when the next command for that SIMD arrives.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +114,7 @@ a command for that SIMD may be accepted in the following cycle.
 at 32 bits.
 
 The command reaches the partition's pins through the skid buffer, the
-command register and the slice's skid buffer, one flop more than the
+command register and the slice's command register, one flop more than the
 notifications take through ``engine_notify``. Every notification that
 precedes the trap at the pins is therefore in the return table before the
 partition sees the command.
@@ -120,7 +126,9 @@ Every stream's beats are consecutive 64-byte blocks, so each stream keeps
 one address counter in bits 47:6. It is loaded when the stream starts and
 counts up on every beat the arbiter grants (save) or every read issued
 (restore). A stream never saves and restores at the same time, so one
-counter serves both.
+counter serves both. A partition stream starts from trap control's command
+registers, one cycle after acceptance, and the collector and LDS streams
+from their registered start pulses.
 
 .. list-table::
    :header-rows: 1
@@ -168,26 +176,41 @@ partition must therefore send its last ``restore_credit`` no later than its
 Write arbiter
 -------------
 
-Each stream has a holding register of one word. A word that arrives while
-the register is empty is held. The next word of the same stream completes a
-beat, with the held word in bits 255:0, and the stream then requests the
-channel. A last word that finds the register empty requests alone and goes
-out with only its low 32 byte enables set; only the collector can end on
-such a word. The requesting streams are granted round robin, one beat per
-cycle, whenever the ``mem_wr`` skid buffer has its spare entry free. The
-granted word is taken from the stream in the same cycle, so a stream that
-holds a word and offers the next one moves both in that cycle.
+Each save stream reaches the arbiter from a flop at its source, and each
+stream's ready is a flop at the arbiter, so the long wires to the slice
+ports, the west column and the east column run from flop to flop. Every
+stream sends an even number of words, and a beat is always two consecutive
+words of one stream. The collector pads a trap whose last word would start a
+beat with one word that has no entries present.
 
-- One stream alone flows at one word per cycle, a beat every second cycle.
-- Two or more streams fill the channel at one beat per cycle.
+Each stream has a holding register of one word. The arbiter decides one
+cycle ahead which stream owns the channel in the next cycle (the slot).
+
+- A word taken while the holding register is empty is held.
+- The stream that owns the slot takes its next word and sends it with the
+  held word in the same cycle, the held word in bits 255:0.
+- A stream's ready is high when its holding register will be empty or the
+  stream will own the slot.
+- The slot goes round robin to the streams that hold a word and either took
+  it in this cycle or offer its partner. It is given only when the
+  ``mem_wr`` skid buffer will have its spare entry free in the next cycle.
+  A slot whose partner does not arrive is lost, at most once per pause of
+  the source.
+
+With these rules one stream alone flows at one word per cycle, a beat every
+second cycle, and two or more streams fill the channel at one beat per
+cycle. The slot choice depends on ``mem_wr_ready`` through the skid buffer's
+room, which is the only logic between that pin and a flop beyond the skid
+buffer.
+
 - Byte enables are set for whole 64-bit entries. Partition and LDS words
   are always full. A collector word carries a mask of the entries present,
   so the last SGPR beat enables only the pairs that exist.
 - Bytes whose enable is low carry no defined value.
 
 The skid buffer also carries each beat's stream and last flag. When the
-channel takes a beat with the last flag, a registered pulse one cycle later
-tells trap control that the stream is flushed.
+channel takes a beat with the last flag, a flop of that stream pulses one
+cycle later and tells trap control that the stream is flushed.
 
 Restore distributor
 -------------------
@@ -199,13 +222,19 @@ The main register sends its low word and then its high word on the shared
 while the spare is full. At most one beat is therefore taken every two
 cycles, and with back-to-back returns the next beat is taken in the cycle
 the current one sends its high word, so the bus carries a word every cycle.
-The spare fills only when a destination stalls the bus. A return with an id
-above 5 has no destination and is dropped.
+The spare fills only when a destination stalls the bus.
+
+The bus runs about 500 um to each side, so it is driven straight from
+flops. The word on the bus is the low half of the main register, and the
+high half moves down into it once the low word has been taken. Each stream
+has its own valid flop, set from the id as the beat loads. A return with an
+id above 5 sets no valid and is dropped.
 
 The destinations are the four slice ports' restore skid buffers, the
 collector and the LDS staging. The bus drives the same data to all six, with
-a valid for each. Credits keep every destination able to take its words, so
-a stall lasts only as long as a destination's own pipeline needs.
+a valid for each. Every destination's ready is a flop. Credits keep every
+destination able to take its words, so a stall lasts only as long as a
+destination's own pipeline needs.
 
 Scalar and state collector
 --------------------------
@@ -225,10 +254,12 @@ row, because the trap fits in the SRAM. Responses are flopped at the pins
 and written in the next cycle, in request order. The read-out reads four
 entries into a 256-bit word and offers it to the arbiter with a mask of the
 entries present. A word takes about six cycles, which is ample for at most
-18 words.
+18 words. When the trap's last word would start a beat, one more word
+follows with no entries present and carries the last flag.
 
 Restore. A word from the restore bus is taken when the input register is
-empty and written as four entries in four cycles. Entries past the trap's
+empty and written as four entries in four cycles. The ready toward the bus
+is a flop. Entries past the trap's
 last are dropped, and so is a whole word that lies past it (the second word
 of a short last beat). The read-out reads one entry at a time and pushes it
 into the ``state_wr`` skid buffer (entries 0 to 7) or the ``sgpr_wr`` skid
@@ -250,25 +281,29 @@ only once that bank's previous read-out has issued its last read, so a
 response never meets a read on the same macro. Responses are flopped at the
 pins and written in the next cycle.
 
-Restore. Words from the restore bus are always taken, flopped and written
-in the next cycle. The LDS credits in address generation keep them out of a
-bank that is still being read. When a bank's read-out issues its last read,
-a pulse returns the bank's 128 beats of credit.
+Restore. Words from the restore bus are always taken, flopped and written in
+the next cycle. The ready toward the bus is a flop that is high from the
+start of a restore until it is done. The LDS credits in address generation
+keep them out of a bank that is still being read. When a bank's read-out
+issues its last read, a pulse returns the bank's 128 beats of credit.
 
 Read-out runs at one word per cycle into a three-entry queue. A read is
 issued only while the queue's occupancy plus the read in flight is below
 three, which does not depend on the cycle's output ready and still sustains
-a word per cycle. The queue's first entry drives the ``lds_wr`` pins on a
-restore and the LDS save stream on a save. The restore is done once the
-last word has been taken by ``lds_wr``.
+a word per cycle. The queue's first entry has two registers: one drives the
+``lds_wr`` pins on a restore, and the other drives the LDS save stream on a
+save. Only the register of the trap's direction loads. The two destinations
+are 500 um apart, so neither register has to reach both. The restore is
+done once the last word has been taken by ``lds_wr``.
 
 Slice ports
 -----------
 
 Each partition has a register slice in the north band directly above its
-pins. The command, save and restore streams pass through two-entry skid
-buffers. ``done_valid``, ``restore_credit``, ``table_error`` and
-``table_error_clear`` pass through one flop each. The partition's
+pins. The save and restore streams pass through two-entry skid buffers. The
+command passes through one register, which holds it until the partition's
+``cmd_ready`` takes it. ``done_valid``, ``restore_credit``, ``table_error``
+and ``table_error_clear`` pass through one flop each. The partition's
 ``done_wave`` is not used, because trap control keeps the wave in its record.
 
 Ports and reset
@@ -285,7 +320,7 @@ Ports and reset
    * - ``mem_rsp``
      - main register and spare, registered ready as above
    * - ``lds_wr``
-     - first entry of the LDS read-out queue, registered valid
+     - own copy of the LDS read-out queue's first entry, registered valid
    * - ``sgpr_rsp``, ``state_rsp``, ``lds_rsp``
      - input flops, used once ``engine_ready`` has been high for a cycle
    * - ``trap_done_*``
@@ -297,17 +332,25 @@ Ports and reset
    * - ``ring_*``
      - ``engine_ring_node``
 
-Every top unit is reset by ``top_rst_n`` from ``engine_reset``. Only control
+``engine_reset`` retimes ``core_rst_n`` through two flops and then drives
+five distribution flops of equal depth, ``top_rst_n`` for the top's own
+units and one ``slice_rst_n`` for each partition, so each can be placed at
+its own destination. The five hold the same value, and synthesis keeps them
+apart. Every top unit is reset by ``top_rst_n``. Only control
 registers have a reset. Data registers, the trap records and the holding
 registers have none and are never read before they are written. Every
 valid and ready output of the top is low during reset. The response inputs
 are flopped at the pins and counted only from the cycle after
 ``engine_ready`` rises, because a response flopped in the cycle in which it
-rose was sent while it was still low.
+rose was sent while it was still low. The notifications, the collector and
+the LDS staging each delay ``engine_ready`` in a flop of their own. These
+three flops are equal too, and synthesis keeps them apart, because the LDS
+staging sits 1 mm from the other two.
 
-Wide data registers with an enable (holding registers, records, address
-counters, the distributor's beat registers, the collector's word and input
-registers, the LDS input register and queue entries) are clocked through
-``clock_gate``, whose test enable is ``scan_en``. ``scan_in[4i+j]`` goes to
-partition i's chain j and its ``scan_out[j]`` to ``scan_out[4i+j]``.
-``scan_out[16]``, the ring clock chain, is low until scan insertion.
+Wide data registers with an enable (holding registers, records, command
+registers, address counters, the distributor's beat registers, the
+collector's word and input registers, the LDS input register and queue
+entries) are clocked through ``clock_gate``, whose test enable is
+``scan_en``. ``scan_in[4i+j]`` goes to partition i's chain j and its
+``scan_out[j]`` to ``scan_out[4i+j]``. ``scan_out[16]``, the ring clock
+chain, is low until scan insertion.

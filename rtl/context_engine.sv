@@ -225,7 +225,6 @@ module context_engine #(
 
   // BAND SIDE OF THE SLICE PORTS
   logic [3:0]                cmd_valid;
-  logic [3:0]                cmd_ready;
   logic                      cmd_restore;
   logic [3:0]                cmd_wave;
   logic [8:0]                cmd_vgpr_count;
@@ -501,7 +500,6 @@ module context_engine #(
       .rst_n                   (top_rst_n),
       .scan_en                 (scan_en),
       .cmd_valid               (cmd_valid[i]),
-      .cmd_ready               (cmd_ready[i]),
       .cmd_restore             (cmd_restore),
       .cmd_wave                (cmd_wave),
       .cmd_vgpr_count          (cmd_vgpr_count),
@@ -587,7 +585,6 @@ module context_engine #(
     .trap_done_wave       (trap_done_wave),
     .trap_done_error      (trap_done_error),
     .cmd_valid            (cmd_valid),
-    .cmd_ready            (cmd_ready),
     .cmd_restore          (cmd_restore),
     .cmd_wave             (cmd_wave),
     .cmd_vgpr_count       (cmd_vgpr_count),

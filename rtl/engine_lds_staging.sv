@@ -70,10 +70,16 @@ module engine_lds_staging (
   logic         queue_room;
   logic         queue_empty;
   logic [1:0]   queue_valid;
-  logic [267:0] queue_data;
+  logic [267:0] write_head;
+  logic [267:0] stream_head;
   logic [255:0] read_data;
   logic [1:0][255:0] bank_read_data;
   logic         restore_finished;
+
+  // The save stream has no address and lds_wr no last flag.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]  unused_head_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // INPUT FLOPS
   always_ff @(posedge clk) begin
@@ -155,8 +161,18 @@ module engine_lds_staging (
 
   // RESTORE WORDS
   // Address generation reads only against free rows, so every word is taken
-  // and written the next cycle.
-  assign word_ready = active && restore;
+  // and written the next cycle. The ready is a flop equal to active && restore,
+  // because it runs to the distributor in the centre of the north band.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_ready <= 1'b0;
+    end else if (start) begin
+      word_ready <= start_restore;
+    end else if (restore_finished) begin
+      word_ready <= 1'b0;
+    end
+  end
+
   assign word_take = word_valid && word_ready;
 
   always_ff @(posedge clk) begin
@@ -257,8 +273,9 @@ module engine_lds_staging (
   assign read_data = bank_read_data[read_bank_q];
 
   // OUTPUT QUEUE
-  // One queue serves both directions. Its entry 0 drives the lds_wr pins on
-  // restore and the save stream on save.
+  // One queue serves both directions. Its first entry is kept twice, once at
+  // the lds_wr pins for restore and once for the save stream, because the two
+  // destinations are 500 um apart.
   engine_read_queue #(
     .WIDTH (268)
   ) u_queue (
@@ -271,16 +288,17 @@ module engine_lds_staging (
     .target    (restore),
     .out_valid (queue_valid),
     .out_ready ({lds_wr_ready, stream_ready}),
-    .out_data  (queue_data),
+    .out_data  ({write_head, stream_head}),
     .empty     (queue_empty)
   );
 
   assign stream_valid = queue_valid[0];
+  assign stream_last = stream_head[267];
+  assign stream_data = stream_head[255:0];
   assign lds_wr_valid = queue_valid[1];
-  assign stream_last = queue_data[267];
-  assign lds_wr_addr = {queue_data[266:256], 5'b00000};
-  assign lds_wr_data = queue_data[255:0];
-  assign stream_data = queue_data[255:0];
+  assign lds_wr_addr = {write_head[266:256], 5'b00000};
+  assign lds_wr_data = write_head[255:0];
+  assign unused_head_bits = {write_head[267], stream_head[266:256]};
 
   // COMPLETION
   assign restore_finished = active && restore && (read_count == total) && queue_empty;

@@ -2,17 +2,17 @@
 module engine_read_queue #(
   parameter int WIDTH = 256
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             reserve,    // SRAM read issued this cycle
-  output logic             room,
-  input  logic [WIDTH-1:0] fill_data,  // read data, one cycle after reserve
-  input  logic             target,     // output that receives the entries
-  output logic [1:0]       out_valid,
-  input  logic [1:0]       out_ready,
-  output logic [WIDTH-1:0] out_data,
-  output logic             empty
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  reserve,    // SRAM read issued this cycle
+  output logic                  room,
+  input  logic [WIDTH-1:0]      fill_data,  // read data, one cycle after reserve
+  input  logic                  target,     // output that receives the entries
+  output logic [1:0]            out_valid,
+  input  logic [1:0]            out_ready,
+  output logic [1:0][WIDTH-1:0] out_data,
+  output logic                  empty
 );
 
   logic             pending;
@@ -21,8 +21,7 @@ module engine_read_queue #(
   logic [1:0]       used_next;
   logic             pop;
   logic [2:0]       load;
-  logic [2:0]       entry_clk;
-  logic [WIDTH-1:0] entry [3];
+  logic [WIDTH-1:0] entry [1:2];
   logic [WIDTH-1:0] entry_next [3];
 
   assign pop = |(out_valid & out_ready);
@@ -51,33 +50,55 @@ module engine_read_queue #(
   // ENTRY SHIFT AND FILL
   always_comb begin
     for (int i = 0; i < 3; i++) begin
+      load[i] = pending && (i == int'(used_after_pop));
+      entry_next[i] = fill_data;
+    end
+    for (int i = 0; i < 2; i++) begin
       if (pop && (i + 1 < int'(used))) begin
         load[i] = 1'b1;
-        entry_next[i] = entry[(i + 1) % 3];
-      end else begin
-        load[i] = pending && (i == int'(used_after_pop));
-        entry_next[i] = fill_data;
+        entry_next[i] = entry[i + 1];
       end
     end
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_entry
+  // FIRST ENTRY
+  // It has one register for each output, so that each can be placed beside
+  // the logic it drives. Only the register of the current target loads.
+  for (genvar t = 0; t < 2; t++) begin : g_head
+    logic             head_clk;
+    logic [WIDTH-1:0] head;
+
+    clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (load[0] && (target == 1'(t))),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= entry_next[0];
+    end
+
+    assign out_data[t] = head;
+  end
+
+  // FURTHER ENTRIES
+  for (genvar i = 1; i < 3; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
     clock_gate u_entry_gate (
       .clk       (clk),
       .enable    (load[i]),
       .scan_en   (scan_en),
-      .gated_clk (entry_clk[i])
+      .gated_clk (entry_clk)
     );
 
-    logic [WIDTH-1:0] stored;
-
-    always_ff @(posedge entry_clk[i]) begin
+    always_ff @(posedge entry_clk) begin
       stored <= entry_next[i];
     end
 
     assign entry[i] = stored;
   end
-
-  assign out_data = entry[0];
 
 endmodule

@@ -19,18 +19,21 @@ module engine_restore_distributor (
   logic         take;
   logic         beat_valid;
   logic         beat_done;
-  logic [2:0]   beat_id;
   logic [511:0] beat_data;
   logic         spare_valid;
   logic [2:0]   spare_id;
   logic [511:0] spare_data;
+  logic [2:0]   load_id;
+  logic [255:0] load_low;
+  logic [255:0] load_high;
   logic         main_load;
+  logic         low_load;
   logic         spare_load;
   logic         spare_valid_next;
-  logic         main_clk;
+  logic         low_clk;
+  logic         high_clk;
   logic         spare_clk;
   logic         high_phase;
-  logic         known_id;
   logic         word_taken;
 
   // RETURN PORT
@@ -43,32 +46,17 @@ module engine_restore_distributor (
   assign spare_load = take && beat_valid && !beat_done;
   assign spare_valid_next = spare_load || (spare_valid && !beat_done);
 
+  assign load_id = spare_valid ? spare_id : mem_rsp_id;
+  assign load_low = spare_valid ? spare_data[255:0] : mem_rsp_data[255:0];
+  assign load_high = spare_valid ? spare_data[511:256] : mem_rsp_data[511:256];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_rsp_ready <= 1'b0;
-      beat_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       mem_rsp_ready <= !take && !spare_valid_next;
-      beat_valid <= main_load || (beat_valid && !beat_done);
       spare_valid <= spare_valid_next;
-    end
-  end
-
-  clock_gate u_main_gate (
-    .clk       (clk),
-    .enable    (main_load),
-    .scan_en   (scan_en),
-    .gated_clk (main_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    if (spare_valid) begin
-      beat_id <= spare_id;
-      beat_data <= spare_data;
-    end else begin
-      beat_id <= mem_rsp_id;
-      beat_data <= mem_rsp_data;
     end
   end
 
@@ -84,24 +72,58 @@ module engine_restore_distributor (
     spare_data <= mem_rsp_data;
   end
 
-  // WORD SPLIT
-  // Returns with an id above 5 have no destination and are dropped whole.
-  assign known_id = beat_id < 3'd6;
-  assign word_data = high_phase ? beat_data[511:256] : beat_data[255:0];
-
-  for (genvar s = 0; s < 6; s++) begin : g_word
-    assign word_valid[s] = beat_valid && (beat_id == 3'(s));
-  end
-
-  assign word_taken = beat_valid && known_id && word_ready[beat_id];
-  assign beat_done = (word_taken && high_phase) || (beat_valid && !known_id);
+  // WORD BUS
+  // The bus is driven straight from flops, because it runs 500 um each way.
+  // The valid of each stream is its own flop, and the high word moves down
+  // into the low half once the low word has gone. A return with an id above
+  // 5 has no destination and is dropped as it loads.
+  assign beat_valid = word_valid != 6'b000000;
+  assign word_taken = (word_valid & word_ready) != 6'b000000;
+  assign beat_done = word_taken && high_phase;
+  assign low_load = main_load || (word_taken && !high_phase);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      word_valid <= 6'b000000;
       high_phase <= 1'b0;
-    end else if (word_taken) begin
-      high_phase <= !high_phase;
+    end else begin
+      if (main_load) begin
+        for (int s = 0; s < 6; s++) begin
+          word_valid[s] <= load_id == 3'(s);
+        end
+      end else if (beat_done) begin
+        word_valid <= 6'b000000;
+      end
+      if (main_load) begin
+        high_phase <= 1'b0;
+      end else if (word_taken) begin
+        high_phase <= 1'b1;
+      end
     end
   end
+
+  clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (low_load),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    beat_data[255:0] <= main_load ? load_low : beat_data[511:256];
+  end
+
+  clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (main_load),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    beat_data[511:256] <= load_high;
+  end
+
+  assign word_data = beat_data[255:0];
 
 endmodule

@@ -6,7 +6,6 @@ module engine_slice_port (
 
   // BAND SIDE
   input  logic         cmd_valid,
-  output logic         cmd_ready,
   input  logic         cmd_restore,
   input  logic [3:0]   cmd_wave,
   input  logic [8:0]   cmd_vgpr_count,
@@ -44,19 +43,27 @@ module engine_slice_port (
 );
 
   // COMMAND
-  skid_buffer #(
-    .WIDTH (21)
-  ) u_cmd_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (cmd_valid),
-    .in_ready  (cmd_ready),
-    .in_data   ({cmd_restore, cmd_wave, cmd_vgpr_count, cmd_lanes}),
-    .out_valid (slice_cmd_valid),
-    .out_ready (slice_cmd_ready),
-    .out_data  ({slice_cmd_restore, slice_cmd_wave, slice_cmd_vgpr_count, slice_cmd_lanes})
-  );
+  // Trap control sends a partition its next command only after the last one
+  // has completed, so the partition has always taken the previous command and
+  // one entry is enough.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_cmd_valid <= 1'b0;
+    end else if (cmd_valid) begin
+      slice_cmd_valid <= 1'b1;
+    end else if (slice_cmd_ready) begin
+      slice_cmd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      slice_cmd_restore <= cmd_restore;
+      slice_cmd_wave <= cmd_wave;
+      slice_cmd_vgpr_count <= cmd_vgpr_count;
+      slice_cmd_lanes <= cmd_lanes;
+    end
+  end
 
   // SAVE STREAM
   skid_buffer #(

@@ -103,7 +103,9 @@ module engine_state_collector (
   logic [3:0]   lane_clk;
   logic [63:0]  word_lane [4];
 
+  logic         stream_pad;       // an empty word follows the current one
   logic         in_busy;
+  logic         in_busy_next;
   logic [1:0]   in_lane;
   logic [255:0] in_word;
   logic         in_clk;
@@ -219,9 +221,21 @@ module engine_state_collector (
   // RESTORE WORDS
   // A word holds four entries and takes four cycles to write. Words past the
   // last entry (the tail of the last beat) are taken and dropped.
-  assign word_ready = active && restore && !in_busy;
   assign in_take = word_valid && word_ready && (written_count < total);
   assign in_done = (in_lane == 2'd3) || (written_count + 7'd1 == total);
+  assign in_busy_next = in_take || (in_busy && !in_done);
+
+  // The ready is a flop equal to active && restore && !in_busy, because it
+  // runs to the distributor in the centre of the north band.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_ready <= 1'b0;
+    end else if (start) begin
+      word_ready <= start_restore;
+    end else begin
+      word_ready <= active && restore && !restore_finished && !in_busy_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,18 +369,25 @@ module engine_state_collector (
     assign word_lane[l] = lane;
   end
 
+  // A trap whose last word would start a beat sends one more word with no
+  // entries, so every beat of the stream carries two words and the arbiter
+  // never holds a last word on its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_valid <= 1'b0;
       stream_mask <= 4'b0000;
       stream_last <= 1'b0;
+      stream_pad <= 1'b0;
     end else if (stream_valid && stream_ready) begin
-      stream_valid <= 1'b0;
+      stream_valid <= stream_pad;
       stream_mask <= 4'b0000;
+      stream_last <= stream_pad;
+      stream_pad <= 1'b0;
     end else if (read_pending && !restore) begin
       stream_valid <= read_completes_word;
       stream_mask <= stream_mask | (4'b0001 << read_index[1:0]);
-      stream_last <= read_last;
+      stream_last <= read_last && read_index[2];
+      stream_pad <= read_last && !read_index[2];
     end
   end
 

@@ -23,7 +23,6 @@ module engine_trap_control (
 
   // PARTITIONS
   output logic [3:0]   cmd_valid,
-  input  logic [3:0]   cmd_ready,
   output logic         cmd_restore,
   output logic [3:0]   cmd_wave,
   output logic [8:0]   cmd_vgpr_count,
@@ -92,6 +91,8 @@ module engine_trap_control (
   logic [6:0]   head_pairs;
   logic         accept;
   logic [3:0]   accept_simd;
+  logic         command_clk;
+  logic [41:0]  command_base;
 
   trap_record_t [3:0] record;
   trap_record_t head_record;
@@ -145,8 +146,9 @@ module engine_trap_control (
 
   // ACCEPTANCE
   // Commands leave in order. The head waits while its SIMD still has a trap in
-  // flight or the partition's command slice is not free.
-  assign accept = head_valid && !record_active[head_simd] && cmd_ready[head_simd];
+  // flight. The partition has taken that trap's command before it can finish,
+  // so its command slice is always free here.
+  assign accept = head_valid && !record_active[head_simd];
   assign accept_simd = {3'b000, accept} << head_simd;
 
   // Above 128 SGPRs the first 128 are moved and the trap ends with an error.
@@ -164,9 +166,9 @@ module engine_trap_control (
   assign head_record.sgpr_error = head_sgpr_error;
 
   // PARTITION COMMAND
-  // The command goes out one cycle after acceptance. The slice had its spare
-  // entry free at acceptance and takes nothing else for that SIMD, so the
-  // pulse is always taken.
+  // The command goes out one cycle after acceptance, to the register slice
+  // and to address generation, from flops only, because both lie across the
+  // band from here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid <= 4'b0000;
@@ -175,19 +177,25 @@ module engine_trap_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      cmd_restore <= head_restore;
-      cmd_wave <= head_wave;
-      cmd_vgpr_count <= head_vgpr_count;
-      cmd_lanes <= head_lanes;
-    end
+  clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_restore <= head_restore;
+    cmd_wave <= head_wave;
+    cmd_vgpr_count <= head_vgpr_count;
+    cmd_lanes <= head_lanes;
+    command_base <= head_base;
   end
 
-  assign partition_start = accept_simd;
-  assign partition_restore = head_restore;
-  assign partition_base = head_base;
-  assign partition_vgpr_count = head_vgpr_count;
+  assign partition_start = cmd_valid;
+  assign partition_restore = cmd_restore;
+  assign partition_base = command_base;
+  assign partition_vgpr_count = cmd_vgpr_count;
 
   // TRAP RECORDS
   for (genvar s = 0; s < 4; s++) begin : g_record

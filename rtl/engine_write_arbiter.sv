@@ -26,15 +26,22 @@ module engine_write_arbiter (
 
   logic [5:0]          hold_valid;
   logic [5:0]          hold_load;
+  logic [5:0]          hold_valid_next;
   logic [5:0]          hold_clk;
   logic [255:0]        hold_data [6];
   logic [3:0]          hold_mask [6];
-  logic [5:0]          request;
-  logic [5:0]          last_grant;
+  logic [5:0]          take;
+  logic [5:0]          send;
+  logic [5:0]          slot;
+  logic [5:0]          slot_next;
+  logic [5:0]          candidate;
+  logic [5:0]          last_slot;
   logic [5:0]          priority_mask;
-  logic [5:0]          masked_request;
-  logic [5:0]          grant;
+  logic [5:0]          masked_candidate;
+  logic [5:0]          pick;
+  logic                push;
   logic                channel_ready;
+  logic                room_next;
   logic [2:0]          grant_stream;
   logic                grant_last;
   logic [41:0]         grant_address;
@@ -46,25 +53,31 @@ module engine_write_arbiter (
   logic [2:0]          out_stream;
   logic                out_last;
   logic [41:0]         out_address;
-  logic                flush_valid;
-  logic [2:0]          flush_stream;
 
   // PAIRING
-  // A word waits in the holding register until the next word of its stream
-  // arrives, so every beat carries two words of one stream. A last word that
-  // finds the register empty goes out alone.
+  // Every stream sends an even number of words, so a beat is always a held
+  // word and the word that follows it. Every stream ready is a flop, and the
+  // arbiter decides one cycle ahead which stream owns the channel (slot). A
+  // word taken into an empty holding register waits for its partner. The
+  // stream that owns the slot takes its next word and sends it with the held
+  // one in the same cycle.
   for (genvar s = 0; s < 6; s++) begin : g_stream
-    assign request[s] = stream_valid[s] && (hold_valid[s] || stream_last[s]);
-    assign hold_load[s] = stream_valid[s] && !hold_valid[s] && !stream_last[s];
-    assign stream_ready[s] = hold_load[s] || grant[s];
+    assign take[s] = stream_valid[s] && stream_ready[s];
+    assign send[s] = slot[s] && stream_valid[s];
+    assign hold_load[s] = take[s] && !slot[s];
+    assign hold_valid_next[s] = hold_load[s] || (hold_valid[s] && !send[s]);
+
+    // A word just held asks for a slot at once. Later it asks only while its
+    // partner is offered, so a source that pauses wastes at most one slot.
+    assign candidate[s] = hold_load[s] || (hold_valid[s] && !send[s] && stream_valid[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hold_valid[s] <= 1'b0;
-      end else if (hold_load[s]) begin
-        hold_valid[s] <= 1'b1;
-      end else if (grant[s]) begin
-        hold_valid[s] <= 1'b0;
+        stream_ready[s] <= 1'b0;
+      end else begin
+        hold_valid[s] <= hold_valid_next[s];
+        stream_ready[s] <= !hold_valid_next[s] || slot_next[s];
       end
     end
 
@@ -87,33 +100,42 @@ module engine_write_arbiter (
     assign hold_mask[s] = held_mask;
   end
 
-  // ROUND ROBIN
-  assign priority_mask = ~((last_grant << 1) - 6'd1);
-  assign masked_request = request & priority_mask;
+  // SLOT FOR THE NEXT CYCLE
+  // Round robin over the candidates, given only when the channel buffer will
+  // have room. Its spare entry is full while its registered in_ready is low,
+  // so the room follows from that flop, this cycle's push and mem_wr_ready.
+  // In the first cycle after reset in_ready is low with the spare empty, and
+  // the test then only holds back a slot.
+  assign priority_mask = ~((last_slot << 1) - 6'd1);
+  assign masked_candidate = candidate & priority_mask;
 
   always_comb begin
-    if (!channel_ready) begin
-      grant = 6'b000000;
-    end else if (masked_request != 6'b000000) begin
-      grant = masked_request & (~masked_request + 6'd1);
+    if (masked_candidate != 6'b000000) begin
+      pick = masked_candidate & (~masked_candidate + 6'd1);
     end else begin
-      grant = request & (~request + 6'd1);
+      pick = candidate & (~candidate + 6'd1);
     end
   end
+
+  assign push = send != 6'b000000;
+  assign room_next = (channel_ready || (mem_wr_valid && mem_wr_ready)) && !(mem_wr_valid && !mem_wr_ready && push);
+  assign slot_next = room_next ? pick : 6'b000000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 6'b100000;
-    end else if (grant != 6'b000000) begin
-      last_grant <= grant;
+      slot <= 6'b000000;
+      last_slot <= 6'b100000;
+    end else begin
+      slot <= slot_next;
+      if (slot_next != 6'b000000) begin
+        last_slot <= slot_next;
+      end
     end
   end
 
-  assign beat_granted = grant;
+  assign beat_granted = send;
 
   // BEAT ASSEMBLY
-  // The high word of a single-word beat repeats the low word under zero byte
-  // enables, which saves a zero mux on 256 bits.
   always_comb begin
     grant_stream = 3'd0;
     grant_last = 1'b0;
@@ -123,19 +145,14 @@ module engine_write_arbiter (
     low_mask = 4'b0000;
     high_mask = 4'b0000;
     for (int s = 0; s < 6; s++) begin
-      if (grant[s]) begin
+      if (slot[s]) begin
         grant_stream = 3'(s);
         grant_last = stream_last[s];
         grant_address = beat_address[s];
+        low_word = hold_data[s];
         high_word = stream_data[s];
-        if (hold_valid[s]) begin
-          low_word = hold_data[s];
-          low_mask = hold_mask[s];
-          high_mask = stream_mask[s];
-        end else begin
-          low_word = stream_data[s];
-          low_mask = stream_mask[s];
-        end
+        low_mask = hold_mask[s];
+        high_mask = stream_mask[s];
       end
     end
   end
@@ -152,7 +169,7 @@ module engine_write_arbiter (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (grant != 6'b000000),
+    .in_valid  (push),
     .in_ready  (channel_ready),
     .in_data   ({grant_stream, grant_last, beat_enable, grant_address, high_word, low_word}),
     .out_valid (mem_wr_valid),
@@ -163,20 +180,15 @@ module engine_write_arbiter (
   assign mem_wr_addr = {out_address, 6'b000000};
 
   // LAST BEAT TAKEN
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_valid <= 1'b0;
-    end else begin
-      flush_valid <= mem_wr_valid && mem_wr_ready && out_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flush_stream <= out_stream;
-  end
-
+  // One flop per stream, so that trap control sees flop outputs only.
   for (genvar s = 0; s < 6; s++) begin : g_flush
-    assign beat_flushed[s] = flush_valid && (flush_stream == 3'(s));
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat_flushed[s] <= 1'b0;
+      end else begin
+        beat_flushed[s] <= mem_wr_valid && mem_wr_ready && out_last && (out_stream == 3'(s));
+      end
+    end
   end
 
 endmodule

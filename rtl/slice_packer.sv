@@ -66,7 +66,16 @@ module slice_packer (
     .out_data  ({save_last, save_data})
   );
 
-  assign save_finished = save_valid && save_ready && save_last;
+  // LAST WORD TAKEN
+  // The acceptance of the last word is registered, so save_ready reaches only
+  // this flop and the skid buffer. Completion follows a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      save_finished <= 1'b0;
+    end else begin
+      save_finished <= save_valid && save_ready && save_last;
+    end
+  end
 
   // UNPACKER
   // The buffer is held in reset outside a restore, which keeps restore_ready
