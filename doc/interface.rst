@@ -367,7 +367,7 @@ These ports link the top and a partition and are not driven by the testbench. Th
 - ``save_*`` carries the words in the order VGPR 0 beat 0 low, high, beat 1 low, high, and so on to VGPR ``vgpr_count`` - 1 beat 3 high, which has ``save_last``. The low word holds lanes 16b to 16b + 7 of the beat, in lane order.
 - ``restore_*`` carries the same word order. ``restore_ready`` is low unless a restore command is active.
 - ``restore_credit`` pulses once for every row written to the register file, 4 x ``vgpr_count`` pulses in a restore.
-- ``done_valid`` with ``done_wave`` pulses for a save in the cycle after the word with ``save_last`` transfers, and for a restore in the cycle after the last ``rf_wr_valid``. A count of zero gives ``done_valid`` without traffic.
+- ``done_valid`` with ``done_wave`` pulses for a save two cycles after the cycle in which the word with ``save_last`` transfers, since the acceptance is registered first, and for a restore in the cycle after the last ``rf_wr_valid``. A count of zero gives ``done_valid`` without traffic.
 - ``table_error`` is a level. ``table_error_clear`` is a one-cycle pulse from the ring node.
 
 Register ring

@@ -28,10 +28,11 @@ flatten
 opt_clean
 select -set port_flops o:* %ci2 t:*dff* %i
 setattr -set keep 1 @port_flops
-# The reset distribution flops are equal by design, one at each destination,
-# so no reset net crosses the block in one cycle.
-select -set reset_flops w:u_reset.top_rst_n w:u_reset.slice?_rst_n %u %ci1 t:*dff* %i
-setattr -set keep 1 @reset_flops
+# The reset distribution flops and the copies of the delayed engine_ready
+# are equal by design, one at each destination, so that no such net crosses
+# the block in one cycle.
+select -set kept w:u_reset.top_rst_n w:u_reset.slice?_rst_n %u w:u_notify.ready_delayed %u w:u_state_collector.input_enable %u w:u_lds_staging.input_enable %u %ci1 t:*dff* %i
+setattr -set keep 1 @kept
 synth -top $design -flatten -noabc -run coarse:
 # Flops take the names of the registers they drive, so scan, ECO and
 # timing scripts can find them by RTL name.
