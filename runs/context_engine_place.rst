@@ -69,6 +69,32 @@ put the flop of ``lds_wr_data[144]`` 1,000 um from its pin. The packing now
 moves inward from the east edge and refuses any place more than 20 um from
 the pin.
 
+Run 4: after the RTL cut the round trips
+----------------------------------------
+
+The RTL then gave every stream's ready its own flop at the arbiter, split
+the LDS queue's first entry into one register for the ``lds_wr`` pins and
+one for the save stream, and wrote each reset distribution flop apart
+(synthesis keeps them). ``make top-place`` stopped at its placement check::
+
+    [ERROR DPL-0033] detailed placement checks failed.
+    DPL-0004 Placed in rows check failed (3120)
+
+A scratch copy with that check made non-fatal gave WNS -745.5 ps and TNS
+-670 ns. The 200 worst endpoints all lie in the LDS staging::
+
+    u_lds_staging.u_queue.out_valid[0]_reg -> wire 359 ps -> NOR2 (pop, placed toward the arbiter)
+      -> AO21x2 738.8 ps (unbuffered wire back east) -> g_head[1].head[78]_reg/D   -745.5
+
+The placement, driven by wirelength, still pulls the queue's pop gate toward
+the arbiter, and repair leaves the return wire unbuffered. The next changes
+are to keep the pop logic at the LDS end (a copy of the LDS valid flop for
+the arbiter, or the gate held in the east column by the flow), to put a
+register in the middle of the band on the crossings between the west and
+east columns (``lds_start`` and its fields, ``lds_busy``, ``lds_done``), and
+to find the rows that the detailed placement check rejects. This run is not
+a checkpoint of the flow; its database was not kept.
+
 Not checked
 -----------
 

@@ -4,3 +4,5 @@ simd_slice_place_2,simd_slice,detailed placement,12.3,0.0,11.9,0,not run,3703
 simd_slice_place_3,simd_slice,detailed placement,45.7,0.0,11.9,0,not run,3726
 simd_slice_place_4,simd_slice,detailed placement,98.2,0.0,11.9,0,not run,3384
 context_engine_place_3,context_engine,global placement and electrical repair,-1166.1,-1238279,-5.9,not run,not run,5891
+simd_slice_place_5,simd_slice,detailed placement,81.9,0.0,11.8,0,not run,3387
+context_engine_place_4,context_engine,detailed placement (row check failed),-745.5,-670000,not run,not run,not run,not run
