@@ -41,7 +41,7 @@ PLACE_ENV := LIB_FILES="$(SS_LIBS)"
 
 include flow/simd_slice.mk
 include flow/context_engine.mk
--include flow/backend.mk
+include flow/backend.mk
 
 COMMON_TCL := flow/common/load.tcl flow/common/constraints.tcl
 

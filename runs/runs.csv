@@ -6,3 +6,5 @@ simd_slice_place_4,simd_slice,detailed placement,98.2,0.0,11.9,0,not run,3384
 context_engine_place_3,context_engine,global placement and electrical repair,-1166.1,-1238279,-5.9,not run,not run,5891
 simd_slice_place_5,simd_slice,detailed placement,81.9,0.0,11.8,0,not run,3387
 context_engine_place_4,context_engine,detailed placement (row check failed),-745.5,-670000,not run,not run,not run,not run
+simd_slice_cts_1,simd_slice,clock tree,46.6,0.0,4.2,not run,not run,3756
+simd_slice_route_1,simd_slice,global route (detailed route stopped at DRT-0255),20.8,0.0,6.0,0,not run,3763

@@ -1,0 +1,43 @@
+# BACK END SETTINGS
+# Setup is repaired at SS and hold at SS and FF in one session.
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BACKEND_ENV := \
+  LIB_FILES="$(SS_LIBS)" \
+  FAST_LIB_FILES="$(FF_LIBS)" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*" \
+  FILL_CELLS="FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R" \
+  QT_QPA_PLATFORM=offscreen
+BACKEND_TCL := flow/common/corners.tcl flow/common/constraints.tcl flow/common/stage_report.tcl
+
+.PHONY: slice-cts slice-route slice-gds slice-final slice-signoff
+
+# PARTITION
+slice-cts: $(FF_LIBS)
+	@env $(SLICE_ENV) $(BACKEND_ENV) $(STAGE) $(SLICE_BUILD) cts $(SLICE_BUILD)/placed.odb \
+	  $(BACKEND_TCL) $(SLICE_SDC) flow/common/cts.tcl -- $(OPENROAD) flow/common/cts.tcl
+	@cat $(SLICE_BUILD)/reports/cts_summary.txt
+
+slice-route: slice-cts
+	@env $(SLICE_ENV) $(BACKEND_ENV) $(STAGE) $(SLICE_BUILD) route $(SLICE_BUILD)/cts.odb \
+	  $(BACKEND_TCL) $(SLICE_SDC) flow/common/route.tcl -- $(OPENROAD) flow/common/route.tcl
+	@cat $(SLICE_BUILD)/reports/route_summary.txt
+
+slice-gds: slice-route
+	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) gds $(SLICE_BUILD)/final.def flow/common/gds.py \
+	  -- $(PYTHON) flow/common/gds.py --def $(SLICE_BUILD)/final.def --top simd_slice --out $(SLICE_BUILD)/final.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(SLICE_MACRO_LEFS) --gds $(KIT_GDS)
+
+# Timing of each mode in a session of its own, with parasitics extracted from
+# the routed database.
+slice-final: slice-gds
+	@for mode in func shift; do \
+	  env $(SLICE_ENV) $(BACKEND_ENV) MODE=$$mode SDC_FILE=constraints/simd_slice.$$mode.sdc \
+	    $(STAGE) $(SLICE_BUILD) final_$$mode $(SLICE_BUILD)/final.odb $(BACKEND_TCL) constraints/simd_slice.$$mode.sdc \
+	    flow/common/final_report.tcl -- $(OPENROAD) flow/common/final_report.tcl || exit 1; \
+	  cat $(SLICE_BUILD)/reports/final_$${mode}_summary.txt; \
+	done
+
+slice-signoff: slice-final
+	signoff run signoff/simd_slice.toml -j $(THREADS) --out build/signoff/simd_slice

@@ -1,0 +1,106 @@
+Partition clock tree and routing, first runs
+============================================
+
+These runs took the placed ``simd_slice`` through the clock tree, global
+routing and detailed routing with ``make slice-cts`` and ``make
+slice-route``. Timing was judged in one session with SS (setup and hold)
+and FF (hold), 5% OCV, the 27 ps setup and 8 ps hold uncertainty, and the
+constraints read again once the tree was built, so the port budgets count
+from the mean register arrival. Figures at the tree are from placement
+parasitics with clock wires at M5 resistance, and at global route from the
+routes.
+
+Clock tree
+----------
+
+The stock builder, with the SRAM clock pins taken off the tree, gave 200 ps
+of skew at SS::
+
+    119.77         network latency u_rf_adapter.captured_rotation[0]_reg/CLK
+            320.57 network latency u_packer.u_save_buffer.out_data[255]_reg/CLK
+
+The late end was one leaf whose ten flops spanned the whole north band
+(``out_data[6]`` to ``out_data[255]``, 45 fF and 95 ps of slew at FF). Leaf
+clusters of ten sinks within 12 um brought the spread to 215 to 301 ps, with
+the nine gated groups within 20 ps of each other. The rest was mended in the
+tree script:
+
+- A flop with only its clock connected stands in for each SRAM clock pin
+  while the tree is built, so a leaf is built at the pin. Each SRAM then
+  gets a buffer of its own, fed from the level of the ungated tree that
+  brings its clock about 60 ps before the register mean. With the SRAM
+  clock at the mean, hold repair put 534 buffers on the SRAM write data,
+  since the SRAM wants 50 ps of hold. The SRAM's read data has 300 ps of
+  setup slack, so the early edge costs nothing.
+- Fed from two levels up, the four SRAM branches slowed the whole ungated
+  domain by 30 ps. A domain more than 12 ps after the mean now loses one of
+  the delay buffers that the builder put in front of it
+  (``delaybuf_1_core_clk``).
+- Registers more than 25 ps off the mean move to the nearest leaf of their
+  own domain within 20 um whose registers are all within 12 ps of the mean,
+  two to a leaf. A round that widens the spread is undone. Without the
+  limits, a third round moved 53 registers and the spread rose to 105 ps.
+- OpenROAD crashed in ``repair_design`` (``dbNetwork::net``) on an instance
+  removed earlier in the session, so the stand-ins are removed only just
+  before the database is written.
+
+=================================  =======  =======
+tree at SS                         stock    final
+=================================  =======  =======
+mean register arrival, ps          ~250     263.6
+spread of register arrivals, ps    200.8    72.7
+port registers off the mean, ps    n/a      29.3
+SRAM clock, ps                     macro    199 to 200
+=================================  =======  =======
+
+At FF the mean is 151.9 ps, the spread 48.1 ps and the port registers lie
+within 18.5 ps of the mean. The insertion misses the 150 ps target at SS by
+114 ps. The path is the port with its BUFx2 driver (44 ps), two delay
+buffers, a root buffer, a clock gate and four levels, each 21 to 32 ps at
+0.63 V.
+
+Hold repair inserted 3,555 buffers (4.1% of the cell area). Of these, 2,051
+stand in front of the input port buffers and 773 at the D pins of input
+registers (``u_rf_adapter.read_data``, ``u_packer.u_restore_buffer``). The
+input constraints have a minimum delay of 0 at the mean arrival, so a
+capture register later than the mean, the 5% OCV on 150 ps of tree at FF,
+the hold time and the 8 ps uncertainty must all come from the data path. The
+other 663 are on scan paths between groups of different arrival.
+
+Global route
+------------
+
+Global routing on M2 to M6 had no overflow, with the lowest layer at 0.45
+adjustment and M3 at 0.3::
+
+    M2   229568   94284   41.07%   0 /  0 /  0
+    M4   335377  135674   40.45%   0 /  0 /  0
+    Total 1693857 549590  32.45%   0 /  0 /  0
+
+After repair on the routes, setup was 20.8 ps at SS and hold 6.0 ps at FF,
+with 3,653 hold buffers in all.
+The port registers lay within 35.6 ps of the mean at SS, since the routed
+clock wires moved the leaves further apart than the estimate.
+
+Detailed route
+--------------
+
+The first detailed route stopped in its first pass::
+
+    [WARNING DRT-0418] Term u_staging.g_bank\[0\].g_half\[1\].u_sram.u_macro/wd_in[9] has no pins on routing grid
+    [ERROR DRT-0255] Maze Route cannot find path of net u_staging.g_bank\[1\].g_half\[1\].u_sram.read_data\[10\] ...
+
+Every staging SRAM is flipped north to south (R180 or MX). Its M4 pins sit
+12 nm above a track multiple in the LEF and its height is a whole number of
+48 nm pitches, so flipped at y = 19.44 um every one of the 2,080 signal pins
+lies half a pitch between the kit's M4 tracks. The route script now moves
+the tracks of a layer whose macro pins all lie the same distance off them
+(M4 by 24 nm). The block has no port on M4. Placing the flipped macros
+24 nm higher would mend it at the source.
+
+Not checked
+-----------
+
+Setup and hold here are from estimates, not extracted parasitics. The SRAM
+view is typical-only with a 10% derate, so the SRAM paths are estimates.
+Clock slew at TT and the sign-off checks were not run on these databases.
