@@ -70,16 +70,16 @@ slice-pins: slice-macros
 	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) pins $(SLICE_BUILD)/macros.odb \
 	  flow/common/pins.tcl flow/simd_slice/pins.tcl -- $(OPENROAD) flow/simd_slice/pins.tcl
 
-slice-pdn: slice-pins
-	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) pdn $(SLICE_BUILD)/pins.odb \
-	  flow/simd_slice/pdn.tcl -- $(OPENROAD) flow/simd_slice/pdn.tcl
-
-slice-taps: slice-pdn
-	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) taps $(SLICE_BUILD)/pdn.odb \
+slice-taps: slice-pins
+	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) taps $(SLICE_BUILD)/pins.odb \
 	  flow/common/taps.tcl -- $(OPENROAD) flow/common/taps.tcl
 
-slice-global: slice-taps
-	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) global $(SLICE_BUILD)/taps.odb \
+slice-pdn: slice-taps
+	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) pdn $(SLICE_BUILD)/taps.odb \
+	  flow/simd_slice/pdn.tcl -- $(OPENROAD) flow/simd_slice/pdn.tcl
+
+slice-global: slice-pdn
+	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) global $(SLICE_BUILD)/pdn.odb \
 	  $(COMMON_TCL) $(SLICE_SDC) flow/common/scan.tcl flow/common/port_flops.tcl flow/simd_slice/scan_chains.tcl flow/common/place_global.tcl \
 	  -- $(OPENROAD) flow/common/place_global.tcl
 
@@ -89,7 +89,7 @@ slice-place: slice-global
 
 slice-report: slice-place
 	@env $(SLICE_ENV) $(PLACE_ENV) QT_QPA_PLATFORM=offscreen $(STAGE) $(SLICE_BUILD) report $(SLICE_BUILD)/placed.odb \
-	  $(COMMON_TCL) flow/common/report_placed.tcl -- $(OPENROAD) flow/common/report_placed.tcl
+	  $(COMMON_TCL) flow/common/layer_adjust.tcl flow/common/report_placed.tcl -- $(OPENROAD) flow/common/report_placed.tcl
 	@cat $(SLICE_BUILD)/reports/placed_summary.txt
 
 # Abstract and timing views of the placed partition, one session a corner,
@@ -139,28 +139,28 @@ top-floorplan: top-synth
 	@$(if $(TOP_PARTITION_STEP),$(MAKE) --no-print-directory $(TOP_PARTITION_STEP))
 	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) floorplan $(TOP_BUILD)/synth.v \
 	  $(SLICE_BUILD)/model/simd_slice.lef $(SLICE_BUILD)/model/simd_slice_SS.lib \
-	  $(COMMON_TCL) flow/common/views.tcl flow/common/scan.tcl flow/context_engine/floorplan.tcl \
+	  $(COMMON_TCL) flow/common/views.tcl flow/common/scan.tcl flow/context_engine/outline.tcl flow/context_engine/floorplan.tcl \
 	  -- $(OPENROAD) flow/context_engine/floorplan.tcl
 
 top-macros: top-floorplan
 	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) macros $(TOP_BUILD)/floorplan.odb \
-	  flow/context_engine/macros.tcl -- $(OPENROAD) flow/context_engine/macros.tcl
+	  flow/context_engine/outline.tcl flow/context_engine/macros.tcl -- $(OPENROAD) flow/context_engine/macros.tcl
 
 top-pins: top-macros
 	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) pins $(TOP_BUILD)/macros.odb \
 	  flow/common/pins.tcl flow/context_engine/pins.tcl -- $(OPENROAD) flow/context_engine/pins.tcl
 
-top-pdn: top-pins
-	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) pdn $(TOP_BUILD)/pins.odb \
-	  flow/context_engine/pdn.tcl -- $(OPENROAD) flow/context_engine/pdn.tcl
-
-top-taps: top-pdn
-	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) taps $(TOP_BUILD)/pdn.odb \
+top-taps: top-pins
+	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) taps $(TOP_BUILD)/pins.odb \
 	  flow/common/taps.tcl -- $(OPENROAD) flow/common/taps.tcl
 
-top-global: top-taps
-	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) global $(TOP_BUILD)/taps.odb $(SLICE_BUILD)/model/simd_slice_SS.lib \
-	  $(COMMON_TCL) $(TOP_SDC) flow/common/scan.tcl flow/common/port_flops.tcl flow/context_engine/anchors.tcl flow/context_engine/scan_chains.tcl \
+top-pdn: top-taps
+	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) pdn $(TOP_BUILD)/taps.odb \
+	  flow/context_engine/pdn.tcl -- $(OPENROAD) flow/context_engine/pdn.tcl
+
+top-global: top-pdn
+	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) global $(TOP_BUILD)/pdn.odb $(SLICE_BUILD)/model/simd_slice_SS.lib \
+	  $(COMMON_TCL) $(TOP_SDC) flow/common/scan.tcl flow/common/port_flops.tcl flow/context_engine/outline.tcl flow/context_engine/anchors.tcl flow/context_engine/scan_chains.tcl \
 	  flow/context_engine/spread.tcl flow/context_engine/place_global.tcl -- $(OPENROAD) flow/context_engine/place_global.tcl
 
 top-place: top-global
@@ -170,7 +170,7 @@ top-place: top-global
 
 top-report: top-place
 	@env $(TOP_ENV) $(PLACE_ENV) QT_QPA_PLATFORM=offscreen $(STAGE) $(TOP_BUILD) report $(TOP_BUILD)/placed.odb $(SLICE_BUILD)/model/simd_slice_SS.lib \
-	  $(COMMON_TCL) flow/common/report_placed.tcl -- $(OPENROAD) flow/common/report_placed.tcl
+	  $(COMMON_TCL) flow/common/layer_adjust.tcl flow/common/report_placed.tcl -- $(OPENROAD) flow/common/report_placed.tcl
 	@cat $(TOP_BUILD)/reports/placed_summary.txt
 
 top: top-report

@@ -7,7 +7,7 @@ The flow sizes both levels from the design itself. The partition core follows fr
 Partition
 =========
 
-The core holds the cells, taps and macros at 52% utilization. Its width is 2.5 times its height, with the long edge south, and never less than the macro row. Cell area is counted after synthesis with every flop already swapped for its scan twin, so scan costs no utilization later.
+The core holds the cells, taps and macros at 52% utilization once routed. Its width is 2.5 times its height, with the long edge south, and never less than the macro row. Cell area is counted after synthesis with every flop already swapped for its scan twin, and grown by 1.26 for what taps, repair, the clock tree and hold buffers add. The routed run simd_slice_route_5 measured 1.24 on a core sized with 1.20, which ended at 52.56%.
 
 .. list-table::
    :header-rows: 1
@@ -16,30 +16,24 @@ The core holds the cells, taps and macros at 52% utilization. Its width is 2.5 t
    * - item
      - figure
    * - cells after synthesis (22,711 cells, 4,072 of them scan flops)
-     - 3,166 um2
+     - 3,167 um2
+   * - the same grown by 1.26
+     - 3,990 um2
    * - 4 x ``fakeram7_64x256``
      - 6,224 um2
    * - core at 52%
-     - 18,058 um2
-   * - width at 2.5 to 1
-     - 212.5 um
-   * - macro row: 4 x 33.25 + 2 x 12 + 60, which binds
-     - 217.0 um
+     - 19,643 um2
+   * - width at 2.5 to 1, which binds (the macro row needs 217.0 um)
+     - 221.6 um
    * - core, rounded up to sites and rows
-     - 217.03 x 83.43 um
+     - 221.62 x 88.83 um
    * - die, with a 1.08 um margin (four rows) on every side
-     - 219.19 x 85.59 um
-
-The macro row is 4.5 um wider than the area alone asks for, so the core is slightly flatter than 1:2.5 (1:2.6). Taps, port buffers and repair then take the placed utilization to 53.4%.
-
-The macros stand in one row centred on the core. A-low and A-high are placed R180, B-low and B-high MX, so each pair faces across its 12 um pin channel with ``rd_out`` at the north end of the pin edge. A-low and B-high are flush with the west and east core edges, which leaves 60 um between the pairs for the return table and the sequencer. Rows are cut 2 um around each macro, so each channel has 8 um of rows.
-
-The register file pins are spread evenly over the M5 tracks of the south edge that the M5 power straps leave free, and the stream, command and notification pins likewise over the north edge, with ``core_clk`` at the centre.
+     - 223.78 x 90.99 um
 
 Top
 ===
 
-The outline follows from the placed partition's abstract. Every band is a whole number of 0.27 um rows.
+The outline follows from the placed partition's abstract, here the partition core of 221.62 x 88.83 um. Every band is a whole number of 0.27 um rows.
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +43,12 @@ The outline follows from the placed partition's abstract. Every band is a whole 
      - um
    * - west column
      - 30
-   * - 4 partitions and 5 placement-blocked channels, 4 x 219.19 + 5 x 5
-     - 901.75
+   * - 4 partitions and 5 placement-blocked channels, 4 x 223.78 + 5 x 5
+     - 920.11
    * - east column: two LDS pairs of 16.72 + 10 + 16.72, back to back, and 18.1 um of LDS logic
      - 105
    * - core
-     - 1,036.75
+     - 1,055.11
 
 .. list-table::
    :header-rows: 1
@@ -65,17 +59,17 @@ The outline follows from the placed partition's abstract. Every band is a whole 
    * - register file buffer strip, 15 rows
      - 4.05
    * - partition
-     - 85.59
+     - 90.99
    * - placement-blocked channel under the band, 18 rows
      - 4.86
-   * - north band, 148 rows
-     - 39.96
+   * - north band, 333 rows
+     - 89.91
    * - core
-     - 134.46
+     - 189.81
 
 The die adds the same 1.08 um margin as the partition. No channel between hard objects is wider than 10 um: the partition channels are 5 um and the LDS pin channels 10 um.
 
-The north band's height is set by the roughly 1,270 nets across its worst cut, just west of the arbiter. At about 34 usable horizontal tracks per um on M2, M4 and M6, they need 37 um, and the band has 40 um.
+The north band's height is set by the global routes of the measured logic, not by the 1,270 nets across its worst cut alone (specification, Floorplan). With 40 um the top's global route overflowed by 745,294, with 60 um by 52,638, and with 90 um and a placement density of 0.35 it had no overflow (run context_engine_place_16).
 
 Partition port budgets
 ======================

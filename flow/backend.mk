@@ -9,9 +9,11 @@ BACKEND_ENV := \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*" \
   FILL_CELLS="$(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))" \
   QT_QPA_PLATFORM=offscreen
-BACKEND_TCL := flow/common/corners.tcl flow/common/constraints.tcl flow/common/stage_report.tcl
+BACKEND_TCL := flow/common/corners.tcl flow/common/constraints.tcl flow/common/stage_report.tcl flow/common/layer_adjust.tcl
+# The ECO stage adds TT, at which sign-off judges the slew at clock pins.
+ECO_ENV := TYPICAL_LIB_FILES="$(TT_LIBS)"
 
-.PHONY: slice-cts slice-route slice-gds slice-final slice-signoff top-cts top-route top-gds top-final top-signoff signoff
+.PHONY: slice-cts slice-route slice-eco slice-gds slice-final slice-signoff top-cts top-route top-eco top-gds top-final top-signoff signoff
 
 # PARTITION
 slice-cts: $(FF_LIBS)
@@ -24,7 +26,14 @@ slice-route: slice-cts
 	  $(BACKEND_TCL) $(SLICE_SDC) flow/common/route.tcl -- $(OPENROAD) flow/common/route.tcl
 	@cat $(SLICE_BUILD)/reports/route_summary.txt
 
-slice-gds: slice-route
+# Repair of what extraction of the routed partition finds, then fill, the
+# final database and the DEF.
+slice-eco: slice-route $(TT_LIBS)
+	@env $(SLICE_ENV) $(BACKEND_ENV) $(ECO_ENV) $(STAGE) $(SLICE_BUILD) eco $(SLICE_BUILD)/routed.odb \
+	  $(BACKEND_TCL) $(SLICE_SDC) flow/common/eco.tcl -- $(OPENROAD) flow/common/eco.tcl
+	@cat $(SLICE_BUILD)/reports/eco_summary.txt
+
+slice-gds: slice-eco
 	@env $(SLICE_ENV) $(STAGE) $(SLICE_BUILD) gds $(SLICE_BUILD)/final.def flow/common/gds.py \
 	  -- $(PYTHON) flow/common/gds.py --def $(SLICE_BUILD)/final.def --top simd_slice --out $(SLICE_BUILD)/final.gds \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(SLICE_MACRO_LEFS) --gds $(KIT_GDS)
@@ -49,6 +58,7 @@ TOP_BACKEND_ENV := \
   MACRO_LIB_FILES="$(TOP_SRAM_LIBS) $(SLICE_BUILD)/views/simd_slice_SS.lib" \
   FAST_MACRO_LIB_FILES="$(TOP_SRAM_LIBS) $(SLICE_BUILD)/views/simd_slice_FF.lib"
 TOP_VIEWS := $(SLICE_BUILD)/views/simd_slice_SS.lib $(SLICE_BUILD)/views/simd_slice_FF.lib
+TOP_ECO_ENV := TYPICAL_MACRO_LIB_FILES="$(TOP_SRAM_LIBS) $(SLICE_BUILD)/views/simd_slice_TT.lib"
 
 top-cts: $(FF_LIBS)
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) cts $(TOP_BUILD)/placed.odb $(TOP_VIEWS) \
@@ -60,7 +70,13 @@ top-route: top-cts
 	  $(BACKEND_TCL) $(TOP_SDC) flow/common/route.tcl -- $(OPENROAD) flow/common/route.tcl
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
-top-gds: top-route
+top-eco: top-route $(TT_LIBS)
+	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(ECO_ENV) $(TOP_ECO_ENV) $(STAGE) $(TOP_BUILD) eco $(TOP_BUILD)/routed.odb \
+	  $(TOP_VIEWS) $(SLICE_BUILD)/views/simd_slice_TT.lib $(BACKEND_TCL) $(TOP_SDC) flow/common/eco.tcl \
+	  -- $(OPENROAD) flow/common/eco.tcl
+	@cat $(TOP_BUILD)/reports/eco_summary.txt
+
+top-gds: top-eco
 	@env $(TOP_ENV) $(STAGE) $(TOP_BUILD) gds $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.gds flow/common/gds.py \
 	  -- $(PYTHON) flow/common/gds.py --def $(TOP_BUILD)/final.def --top context_engine --out $(TOP_BUILD)/final.gds \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) --gds $(KIT_GDS) $(SLICE_BUILD)/final.gds

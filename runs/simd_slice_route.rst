@@ -237,6 +237,97 @@ The layout picture ``runs/simd_slice_routed.png`` is the final report's
 picture of this run, reduced to 700 pixels with ImageMagick
 (``convert final.png -resize 700x -colors 64``).
 
+Run 6: ECO stage on the routed partition
+----------------------------------------
+
+The route stage now ends with ``routed.odb``, and a stage of its own,
+``make slice-eco`` (``flow/common/eco.tcl``), mends what extraction of that
+database shows before fill. ``make top-eco`` runs the same script on the
+top. The stage works as follows:
+
+- It extracts ``routed.odb`` in a separate session, because extraction
+  rewrites the wires that it reads, and reads the SPEF into SS, TT and FF.
+- Where the registers on a clock net see more than 60 ps of slew at TT, it
+  gives the net's driver the smallest larger size that brings the net under
+  the limit, and leaves the driver where no size does.
+- It runs ``repair_design`` with 10% slew and capacitance margin, setup
+  repair, and hold repair with 6 ps of margin. A changed net is timed from
+  its global route, every other net from the extraction.
+- Only new and resized cells are legalised, with every other cell locked.
+  Every net whose pins or cells changed loses its wires and is routed again
+  by ``global_route -end_incremental`` and ``detailed_route``. A net that
+  stops detailed routing with DRT-1231 loses its wires as well, and the
+  route is run again. Antennas are repaired as in the route stage.
+- It fails when routing ends with DRC violations. Otherwise it fills, writes
+  ``final.odb`` and ``final.def``, extracts again and writes the misses
+  before and after, the cells added and resized and the DRC count to
+  ``reports/eco_summary.txt``.
+
+Run 6 is the partition rebuilt from the current flow. Its route stage took
+67 minutes on eight threads and ended clean, and the ECO stage ran on a copy
+of its ``routed.odb`` on six threads. Extraction showed the same kind of
+hold miss as run 5, at both corners on one scan input endpoint, and slew
+misses on seven nets::
+
+    Startpoint: scan_in[1] (input port clocked by core_clk)
+    Endpoint: u_rf_adapter.rf_wr_data[431]_reg
+                                  -3.4   slack (VIOLATED)
+    _24978_/A2                            320.00  332.70  -12.70 (VIOLATED)
+
+The clock pins stayed under the limit this time (50.1 ps at TT at
+``u_staging.flight_bank_reg``), so no clock driver was resized. The repair
+was small::
+
+    [INFO RSZ-0038] Inserted 7 buffers in 7 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    cells added 15, removed 0, resized 0, moved 0; nets to route 30
+
+Detailed routing stopped three minutes into its first pass on a scan enable
+net that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_staging.row_data\[67\]_reg/SE does not have access point
+    DRT-1231 on u_staging.row_data\[67\]_reg/SE: wires of net1242 removed
+
+The second attempt routed clean in six passes (320, 50, 39, 2, 2 and 0
+violations), in 36 minutes after 5 minutes of pin access. The stage took 56
+minutes in all, 8 of them lost to the stopped attempt, with a peak of
+15.9 GB. Compared by DEF with the routed database, 32,443 of the 32,474
+untouched nets kept their wires exactly. The router rerouted the other 31
+on its own: the scan enable net, 24 clock nets (the root and gated-clock
+trunks) and six signal nets beside the new buffers.
+
+==============================  ==========  ==========  ==========
+run 6, extracted                routed      after ECO   limit
+==============================  ==========  ==========  ==========
+setup WNS at SS, ps             +40.7       +40.4       0
+hold WNS at SS, ps              -8.5        +16.4       0
+hold WNS at FF, ps              -3.4        +6.2        0
+pins over 320 ps slew, SS       54          0           0
+pins over 320 ps slew, TT       36          0           0
+pins over 320 ps slew, FF       56          0           0
+clock pin slew at TT, ps        50.1        50.1        60
+port registers off mean (SS)    27.1        25.0        30
+DRC after routing               0           0           0
+cells                           30,686      30,701
+==============================  ==========  ==========  ==========
+
+The ECO times both modes at once, with ``scan_en`` free. The final reports
+on its result, one mode a session, gave:
+
+=========  ===========  ===========  ===========  ===========  ==============
+mode       setup SS     setup FF     hold SS      hold FF      slew, cap and
+                                                               fanout misses
+=========  ===========  ===========  ===========  ===========  ==============
+func       +40.4        +162.0       +21.1        +8.0         0
+shift      +4612.1      +4778.2      +35.1        +12.5        0
+=========  ===========  ===========  ===========  ===========  ==============
+
+GDS, the routed views and sign-off were not run on this database. The
+clock driver sizing found nothing to do here. It has run only on the clock
+tree database with global-route parasitics, where it took one leaf driver
+from BUFx8 to BUFx10 and left two drivers whose wires were the cause.
+
 Not checked
 -----------
 

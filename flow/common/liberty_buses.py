@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 """Group the bit pins of a written timing view into Liberty buses.
 
-OpenROAD writes every bus bit as a pin of its own (pin("rf_rd_data[0]")).
-A netlist that connects the partition by bus then finds no bus on the cell,
-and OpenSTA fails while linking it. This rewrites the view in place with a
-type group per bus width and a bus group around the bits of each port.
+OpenROAD writes a bus bit as a pin of its own (pin("rf_rd_data[0]")) when
+the partition's netlist has split its bus ports. A netlist that connects the
+partition by bus then finds no bus on the cell, and OpenSTA fails while
+linking it. This rewrites the view in place with a type group per bus width
+and a bus group around the bits of each port. Bus groups that the writer
+made itself are kept as they are.
 """
 
 import re
 import sys
 from collections import OrderedDict
 
+BUS = re.compile(r'^\s*bus\s*\(')
 PIN = re.compile(r'^(\s*)pin\("([A-Za-z_][A-Za-z0-9_]*)\[(\d+)\]"\)\s*\{')
 DIRECTION = re.compile(r"direction\s*:\s*(\w+)\s*;")
 
@@ -36,7 +39,14 @@ def main(path):
     buses = OrderedDict()
     index = cell_line + 1
     kept = []
+    written = 0
     while index < cell_end:
+        if BUS.match(lines[index]):
+            end = block_end(lines, index)
+            kept.extend(lines[index:end + 1])
+            written += 1
+            index = end + 1
+            continue
         match = PIN.match(lines[index])
         if not match:
             kept.append(lines[index])
@@ -55,8 +65,11 @@ def main(path):
         if len(bus["bits"]) == 1:
             kept.append(None)
         index = end + 1
-    if not buses:
+    if not buses and not written:
         sys.exit(f"{path}: no bus bits found")
+    if not buses:
+        print(f"{path}: {written} buses grouped by the writer, no loose bits")
+        return
 
     # BUS GROUPS
     types = OrderedDict()

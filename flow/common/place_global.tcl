@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-read_db $build/taps.odb
+read_db $build/pdn.odb
 source flow/common/constraints.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 

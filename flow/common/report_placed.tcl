@@ -44,7 +44,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_ar
 tee -file $reports/placed_cells.rpt -quiet {report_cell_usage}
 
 # CONGESTION
-tee -file $reports/placed_groute.rpt {global_route -allow_congestion \
+# With the route stage's layer adjustments, so the overflow is the one that
+# decides whether the design goes on to the clock tree. Ten rounds are enough
+# to judge it: a top with a large overflow took over a minute a round.
+source flow/common/layer_adjust.tcl
+tee -file $reports/placed_groute.rpt {global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/placed_congestion.rpt -verbose}
 set overflow 0
 set log [open $reports/placed_groute.rpt]

@@ -8,22 +8,7 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# LAYER ADJUSTMENTS
-# The lowest signal layer also carries the pin access into the rows, so it
-# keeps the most room.
-set signal_layers {}
-set inside 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  if {[$layer getName] eq $::env(MIN_ROUTING_LAYER)} { set inside 1 }
-  if {$inside} { lappend signal_layers [$layer getName] }
-  if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
-}
-foreach layer $signal_layers adjustment {0.45 0.3} {
-  if {$layer eq ""} break
-  if {$adjustment eq ""} { set adjustment 0.2 }
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/common/layer_adjust.tcl
 
 # MACRO PIN TRACKS
 # A macro flipped north to south puts its pins off the kit's tracks when its
@@ -154,17 +139,6 @@ if {[file exists $drc_report]} {
 # ROUTED CHECKPOINT
 # Kept before fill, so that a later step that fails costs no routing.
 write_db $build/routed.odb
-
-# FILL
-# Each threshold voltage needs fillers of its own implant.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# DATABASE AND DEF
-# Both are written before any extraction, which drops the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
 
 set file [open $reports/route_summary.txt w]
 puts $file [read [open $reports/route_groute_summary.txt]]

@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-read_db $build/pdn.odb
+read_db $build/pins.odb
 
 # WELL TAPS
 # Rows are cut 2 um around every macro or block, and every row segment gets a

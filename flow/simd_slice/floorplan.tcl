@@ -12,9 +12,9 @@ puts "scan flops: [swap_scan_flops scan_en]"
 # CORE SIZE
 # Cells and macros fill 52% of the core once routed, so the synthesized cell
 # area is grown by what repair, taps, the clock tree and hold buffers added in
-# the first routed run. The core is 2.5 times as wide as it is tall, and never
-# narrower than the macro row: two facing pairs with their 12 um channels and
-# the 60 um between the pairs.
+# the routed run simd_slice_route_5 (1.24 times), with a little to spare. The
+# core is 2.5 times as wide as it is tall, and never narrower than the macro
+# row: two facing pairs with their 12 um channels and the 60 um between them.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0

@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-read_db $build/pins.odb
+read_db $build/taps.odb
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
