@@ -90,3 +90,63 @@ A second reading of the plan against the requirements raised three more cases. E
      - failed, fixed
      - A partition's credits start at 64, one bank, so every row finds room. The collector takes a whole beat into two word registers and gets a credit of one beat from address generation. The cost is restore time at long memory latency, given in the specification.
      - assertion A10 (``mem_rsp_ready`` low with a return waiting only in the second-word cycle) in every run, ``backpressure`` (write port busy three cycles in four with returns back to back), partition bench assertion A11 (fires with ``+credits=128``). Before the fix A10 failed in 11 of 12 runs.
+
+Floorplan change
+----------------
+
+The top's band grew from 40 to 90 um, its placement density fell to 0.35, the collector's flops moved into the band, the partition core was resized with the measured growth, and rows are now cut before the power grid (specification, Floorplan). A reading of the changed plan against the requirements, with the rest of the plan as it stood, raised nine cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - The runs that the change rests on (the 60 and 90 um bands and their overflow) had no row or record, the partition of growth 1.26 had no routed run, and the placed timing at density 0.35 was recorded nowhere.
+     - serious
+     - Rows and records of the runs, with the placed timing and the partition views used.
+     - ``runs/runs.csv`` and ``runs/context_engine_place.rst`` (runs 14 to 19), run simd_slice_route_6
+   * - 14
+     - The specification still sized the partition with the old growth (220 x 88 um), which at the measured growth of 1.24 gives 52.4%, over the 52% target.
+     - moderate
+     - The partition table carries the growth of 1.26 and the 221.62 x 88.83 um core (51.9% predicted).
+     - specification, Partition; run simd_slice_route_6 (51.6% at the route stage)
+   * - 15
+     - The top's width table added up to 1,040 um and its height table left out one edge margin.
+     - minor
+     - Both tables redone from the partition's die with the margin on every edge.
+     - specification, Top
+   * - 16
+     - The collector's new place had no extent, and read literally its port flops would move 19 um or more from their pins. West pins beside the collector's SRAM (y = 99 to 125 um) have no row within 19.8 um.
+     - minor
+     - The region is written down (x = 19 to 141 um, upper half of the band), and the port flops stay at their pins. The pins beside the SRAM are not yet kept out of that stretch.
+     - specification, Top. Open: pin placement beside the collector's SRAM
+   * - 17
+     - With a 90 um band a register slice could stand 95 um from its partition's pins, against the 60 um that the partition's budgets assume.
+     - minor
+     - The slices are held to the lower half of the band above their partition (at most 50 um), now written in the plan.
+     - specification, Top
+   * - 18
+     - The 2 um row halo around the partitions leaves 7 of the buffer strip's 15 rows.
+     - minor
+     - Written down. The 1,085 port buffers of a partition fill 19% of those rows.
+     - specification, Top
+   * - 19
+     - The claim that the band's centre spreads over 150 um instead of 60 does not follow from the figures given.
+     - minor
+     - Removed.
+     - specification, Top
+   * - 20
+     - The notification stage is now up to about 600 um from its next flop, not 450 um.
+     - minor
+     - Figure updated (about 300 ps against 455 ps, est.).
+     - specification, Partition port budgets
+   * - 21
+     - The LDS SRAMs stood at y = 1.08 um, which puts their M4 pins half a pitch between the top's tracks (the case of DRT-0255 in the partition's first route), and the collector's SRAM and the partitions were off the top's M4 and M5 tracks by mixed amounts that one track shift cannot mend.
+     - moderate
+     - Every hard object goes onto the site or row grid and then moves by whole sites or rows until its pins lie on tracks (LDS SRAMs at y = 2.16, collector's SRAM at 101.52, partitions at x = 36.288, 265.248, 493.776 and 722.736 um).
+     - ``flow/context_engine/macros.tcl``, run context_engine_place_19

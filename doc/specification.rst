@@ -317,16 +317,16 @@ The partition core follows from its area and the 52% utilization (cells, taps an
 
    * - item
      - area
-   * - cells after scan, clock tree and repair (est.)
-     - 3,800 um2
+   * - cells after synthesis and scan, 3,167 um2, grown by 1.26 for taps, clock tree, repair and hold buffers (1.24 measured in run simd_slice_route_5)
+     - 3,990 um2
    * - 4 x ``fakeram7_64x256``, 33.25 x 46.8 um
      - 6,224 um2
    * - total
-     - 10,024 um2
+     - 10,214 um2
    * - core at 52%
-     - 19,277 um2
-   * - chosen core, 220 x 88 um (1:2.5, long edge south)
-     - 19,360 um2, 51.8%
+     - 19,643 um2
+   * - chosen core, 221.62 x 88.83 um (1:2.5, long edge south)
+     - 19,687 um2, 51.9%
 
 The south edge carries the register file pins, 1,085 of them (two 512-bit buses, a 16-bit mask and the addresses, busies and announcements). They are placed on M5 at about 0.2 um on average, one pin every fourth M5 track. The pin order interleaves the four bus quarters bit by bit, so the four inputs of each rotation mux lie within about 1 um.
 
@@ -338,25 +338,21 @@ The four macros stand in one row across the middle band, as two facing pairs. Th
 
    * - across the macro row, west to east
      - um
-   * - edge strip, placement blocked
-     - 1.5
-   * - A-low, channel, B-low
+   * - A-low, channel, B-low, flush with the west core edge
      - 33.25 + 12 + 33.25
    * - return table and sequencer
-     - 60
-   * - A-high, channel, B-high
+     - 64.62
+   * - A-high, channel, B-high, flush with the east core edge
      - 33.25 + 12 + 33.25
-   * - edge strip, placement blocked
-     - 1.5
    * - total
-     - 220
+     - 221.62
 
-The macro row is centred, which leaves about 20.6 um above and below it. The adapter fills the south band and the packer, unpacker and stream flops the north band, with the top-facing pins (about 590) on the north edge above the packer. The return table and sequencer sit in the 60 um between the pairs, about 2,800 um2 that we expect to fill to about 30% (est.). That keeps the region below the 60% density that the second stepping needs around the sequencer and the staging control.
+The macro row stands on the row closest to the middle that puts the SRAMs' M4 pins on tracks (y = 22.68 um in the core of run simd_slice_route_6), which leaves about 21 um above and below it. The adapter fills the south band and the packer, unpacker and stream flops the north band, with the top-facing pins (about 590) on the north edge above the packer. The return table and sequencer sit in the 60 um between the pairs, about 2,800 um2 that we expect to fill to about 30% (est.). That keeps the region below the 60% density that the second stepping needs around the sequencer and the staging control.
 
 Top
 ---
 
-The partitions sit side by side along the south edge with 5 um placement-blocked gaps. A 4 um row strip beneath them holds the register file port buffers, each partition's top pins lying straight below its own. The outline is 1,040 x 139 um.
+The partitions sit side by side along the south edge with 5 um placement-blocked gaps. A 4 um row strip beneath them holds the register file port buffers, each partition's top pins lying straight below its own. The outline is about 1,057 x 192 um (the die of run context_engine_place_16).
 
 .. list-table::
    :header-rows: 1
@@ -364,18 +360,22 @@ The partitions sit side by side along the south edge with 5 um placement-blocked
 
    * - width, west to east
      - um
-   * - west column: collector and its SRAM, trap control, notification inputs, ring node
+   * - edge margin
+     - 1.08
+   * - west column: the collector's SRAM, trap control, notification inputs, ring node
      - 30
    * - gap
      - 5
-   * - 4 partitions and 3 gaps, 4 x 220 + 3 x 5
-     - 895
+   * - 4 partitions and 3 gaps, 4 x 223.78 + 3 x 5
+     - 910.12
    * - gap
      - 5
    * - east column: two facing pairs of LDS SRAMs, 2 x (16.72 + 10 + 16.72), and 18 um of LDS port and bank logic along the east edge
      - 105
+   * - edge margin
+     - 1.08
    * - total
-     - 1,040
+     - 1,057.3
 
 .. list-table::
    :header-rows: 1
@@ -383,18 +383,18 @@ The partitions sit side by side along the south edge with 5 um placement-blocked
 
    * - height, south to north
      - um
-   * - register file buffer strip
+   * - register file buffer strip, 15 rows, of which the 2 um row halo around the partitions leaves 7 for cells
      - 4
    * - partition
-     - 88
-   * - gap
-     - 5
-   * - north band
-     - 40
-   * - edge margin for the memory channel pin cells
-     - 2
+     - 91
+   * - placement-blocked gap, 18 rows
+     - 4.9
+   * - north band, 333 rows
+     - 90
+   * - edge margins, south and north
+     - 2.16
    * - total
-     - 139
+     - 192
 
 The west column is 30 um because the collector's SRAM (16.72 um wide) needs its 12 um pin channel beside it. The SRAM is placed in the column at the height of the north band, so its pin side opens onto the band's rows and not onto a partition.
 
@@ -423,9 +423,32 @@ The north band carries the write arbiter, the restore distributor and address ge
    * - total
      - about 1,270
 
-M2, M4 and M6 offer 25.9, 20.8 and 15.6 horizontal tracks per um. We count about 20% of M2 as usable (the rest is taken by cell pins) and about 80% of M4 and M6, which leaves room for the M6 straps. That gives about 34 usable tracks per um, so the cut needs 37 um. The band is 40 um, which leaves 7% for the slices' local wiring and the clock trunk. Global routing overflow in the band is to be measured.
+M2, M4 and M6 offer 25.9, 20.8 and 15.6 horizontal tracks per um. We count about 20% of M2 as usable (the rest is taken by cell pins) and about 80% of M4 and M6, which leaves room for the M6 straps. That gives about 34 usable tracks per um, so the cut alone needs 37 um. The first plan gave the band 40 um.
 
-The top's own cells (est. 3,000 to 4,000 um2) fill its rows to under 10%. The outline is set by the partitions and by the band's wiring, not by the top's cells.
+That count leaves out the band's own wiring, which the measured logic makes the larger part. The top's own logic came out at about 37,000 cells and 12,800 flops, against the 17,000 and 7,000 planned, and at about 9,600 um2 after placement repair, against the 3,000 to 4,000 um2 planned. A third of it gathers within 50 um of the band's centre, where the arbiter's six 256-bit holding registers, the distributor and address generation meet the memory channel. Global routes on the routed partition's size gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - run
+     - band
+     - placement density
+     - global route overflow
+   * - context_engine_place_5
+     - 40 um
+     - 0.60
+     - 745,294 (over 95% between x = 300 and 700 um)
+   * - context_engine_place_14
+     - 60 um
+     - 0.60
+     - 52,638 (85% within 50 um of the centre, the rest in the west column)
+   * - context_engine_place_16
+     - 90 um
+     - 0.35
+     - 0
+
+The band is therefore 90 um (333 rows), and the top is placed at a density of at most 0.35, so the centre spreads over more of the band. The collector's word registers and read-out stand in the upper half of the band's west end (x = 19 to 141 um, y = 146 to 191 um), not in the 30 um column, whose vertical tracks they used up in run context_engine_place_14. Its port flops stay at their pins. Each register slice stands in the lower half of the band above its own partition, so its flops are at most 50 um from the partition's pins, inside the 60 um of the partition's budgets. The band's extra 50 um add 53,000 um2 to the die (about 36%). Run context_engine_place_14 timed the partitions through views that had lost their bus pins, so only its global route counts.
 
 Channels
 --------
@@ -512,7 +535,7 @@ Port budgets count from the mean clock arrival at the registers of the level bei
 
 In ``shift`` every port has 50% of the 10 ns period outside.
 
-The partition's budgets follow from the top floorplan. Its ``rf_`` pins meet the top pins through the 4 um buffer strip, so the partition sees the top's 590 ps plus that strip, which we budget at 20 ps. Its north pins face the register slice, at most 60 um away. The slice's clock to output (about 70 ps at SS, est.), 60 um of wire and one buffer (about 30 ps, est.) and 30 ps of clock offset between the levels come to about 130 ps. We give that side half the usable cycle, so both ends keep over 250 ps of slack. The notification path reaches the north pins from a retiming flop about 450 um away (one of the two stages over the 1 mm from the west pins to the farthest partition), about 250 ps (est.), also inside 455 ps.
+The partition's budgets follow from the top floorplan. Its ``rf_`` pins meet the top pins through the 4 um buffer strip, so the partition sees the top's 590 ps plus that strip, which we budget at 20 ps. Its north pins face the register slice, at most 60 um away. The slice's clock to output (about 70 ps at SS, est.), 60 um of wire and one buffer (about 30 ps, est.) and 30 ps of clock offset between the levels come to about 130 ps. We give that side half the usable cycle, so both ends keep over 250 ps of slack. The notification path reaches the north pins from a retiming flop up to about 600 um away (one of the two stages over the 1.04 mm from the west pins to the farthest partition's pins), about 300 ps (est.), also inside 455 ps.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +585,7 @@ The 6 ps hold margin is kept because flat timing can read hold inside a block a 
 Power grid and IR drop
 ======================
 
-The static drop limit of 3% per rail is shared out because the drops of the levels add along the path from the M9 feed points down to the partition's rails. The partition takes 1% and the top 2%. The top's share is the larger because its mesh carries the current of all four partitions as well as its own, while the partition's straps span only 220 x 88 um.
+The static drop limit of 3% per rail is shared out because the drops of the levels add along the path from the M9 feed points down to the partition's rails. The partition takes 1% and the top 2%. The top's share is the larger because its mesh carries the current of all four partitions as well as its own, while the partition's straps span only 222 x 89 um.
 
 .. list-table::
    :header-rows: 1
@@ -577,6 +600,8 @@ The static drop limit of 3% per rail is shared out because the drops of the leve
    * - top
      - the same in its own rows, M7 straps over everything joining the partitions' M6 pins, an M8 and M9 mesh fed at M9 points on a 50 um pitch for each rail
      - 2%
+
+The rails follow the rows, so the rows are cut around every macro and partition, with a 2 um halo, before the grid is built. Rails drawn first would run across the macros on M1 and M2 and short to their obstructions.
 
 For the IR analysis the SRAMs draw 3.0 mW per ``fakeram7_64x256`` (12 mW per partition), 2.5 mW per ``fakeram_256x128`` and 1.5 mW for the ``fakeram7_128x64``, 59.5 mW in all. The logic power comes from the activity of the ``workload`` run and is to be measured.
 

@@ -252,6 +252,7 @@ module context_engine #(
   logic                      beat_accepted;
   logic                      beat_completed;
   logic [3:0]                partition_start;
+  logic                      partition_start_any;
   logic                      partition_restore;
   logic [41:0]               partition_base;
   logic [8:0]                partition_vgpr_count;
@@ -621,6 +622,7 @@ module context_engine #(
     .partition_done       (partition_done),
     .table_error          (table_error),
     .partition_start      (partition_start),
+    .partition_start_any  (partition_start_any),
     .partition_restore    (partition_restore),
     .partition_base       (partition_base),
     .partition_vgpr_count (partition_vgpr_count),
@@ -663,7 +665,7 @@ module context_engine #(
 
   clock_gate u_partition_relay_gate (
     .clk       (core_clk),
-    .enable    (partition_start != 4'b0000),
+    .enable    (partition_start_any),
     .scan_en   (scan_en),
     .gated_clk (partition_relay_clk)
   );

@@ -32,6 +32,7 @@ module engine_trap_control (
 
   // PARTITION STREAM START
   output logic [3:0]   partition_start,
+  output logic         partition_start_any,   // partition_start != 0, from a flop of its own
   output logic         partition_restore,
   output logic [41:0]  partition_base,
   output logic [8:0]   partition_vgpr_count,
@@ -95,6 +96,7 @@ module engine_trap_control (
   logic [6:0]   head_pairs;
   logic         accept;
   logic [3:0]   accept_simd;
+  logic         cmd_any;
   logic         command_clk;
   logic [41:0]  command_base;
 
@@ -182,12 +184,15 @@ module engine_trap_control (
   // PARTITION COMMAND
   // The command goes out one cycle after acceptance, to the register slice
   // and to address generation, from flops only, because both lie across the
-  // band from here.
+  // band from here. The relay's clock gate in the band takes its enable from
+  // a flop of its own, so that wire has one load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid <= 4'b0000;
+      cmd_any <= 1'b0;
     end else begin
       cmd_valid <= accept_simd;
+      cmd_any <= accept;
     end
   end
 
@@ -207,6 +212,7 @@ module engine_trap_control (
   end
 
   assign partition_start = cmd_valid;
+  assign partition_start_any = cmd_any;
   assign partition_restore = cmd_restore;
   assign partition_base = command_base;
   assign partition_vgpr_count = cmd_vgpr_count;

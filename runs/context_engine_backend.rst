@@ -62,3 +62,25 @@ run, because the flow starts detailed routing only from a global route
 without overflow and with timing nearly met. The top's project checks
 (scan shift through the partitions, flat timing, clock arrival at the
 partition pins) therefore have no routed top to run on.
+
+Clock tree trial on the 60 um band
+==================================
+
+The shared tree stage (``flow/common/cts.tcl``) ran once by hand on the
+placement of run context_engine_place_14, with the placed partition's views,
+to see how the top's tree behaves before the floorplan was settled. It is
+not a run of the flow. The builder put 70 sinks on the macro tree and 1,325
+on the register tree above the clock gates, with a path depth of 12 to 13
+on the register tree::
+
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 70 sinks.
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 1325 sinks.
+    tree at SS: mean 785.1, 728.1 to 1164.8, port registers within 54.7 of the mean
+
+The registers' arrivals spread over 437 ps, the trims of the stage moved
+registers without narrowing it, and after the tree the worst setup slack
+was -648 ps and the worst hold slack -477 ps, with 1,662 failing setup
+endpoints. The tree stage of the partition, which holds one unit's flops in
+220 x 90 um, does not carry over to a 1 mm top with some 70 clock gates, so
+the top gets a tree stage of its own: the cause of the spread and of the
+hold misses was still being traced when this was written.

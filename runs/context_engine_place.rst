@@ -374,3 +374,152 @@ trial clock tree that is not kept, and the SRAMs through their typical views
 with a 10% derate, so interface and SRAM paths are estimates. The
 partition's own scan outputs leave it 390 to 570 ps after the clock, since
 its chains do not end next to their pins.
+
+Runs 14 to 18: the band's height
+================================
+
+Run 5 showed that the 40 um band cannot carry the top's wiring on the routed
+partition's size. These runs placed the top on the partition of run
+simd_slice_route_6 (223.78 x 90.99 um) with taller bands and judged each at
+the global route, with the route stage's layer adjustments.
+
+Run 14: 60 um band
+------------------
+
+A band of 222 rows (60 um) at the placement density of 0.60. The partition
+views of this run had lost their bus pins (the view script wrapped the bus
+groups that OpenROAD now writes itself a second time), so its timing does
+not count, and the placement was timing driven on the top's own paths only.
+Three rounds of global routing left an overflow of 52,638::
+
+    Total         12223853       4258632           34.84%            23 / 24 / 52638
+
+Sorted by place, 85% of the horizontal overflow lay between x = 500 and
+600 um, the band's centre, over the band's whole height and down into the
+empty cells over the third partition, where the router had pushed wires
+with no capacity at all. The 100 um around the centre held 17,000 cells
+(2,970 um2, half the rows' area): the write arbiter, the restore
+distributor, address generation and the gates between them. The rest lay
+in the west column and over the first partition's west end, where the
+collector's two word registers, held to the 30 um column, stood from
+y = 71 to 148 um and used up its vertical tracks.
+
+Run 15: 90 um band at density 0.60
+----------------------------------
+
+The same with 333 rows. Global placement spent 45 minutes in its
+routability loop at a weighted congestion of about 1.17 without reaching
+its target, and was stopped by hand in favour of run 16.
+
+Run 16: 90 um band at density 0.35
+----------------------------------
+
+Fixes: 333 rows, a placement density of 0.35 instead of 0.60, so that the
+centre spreads out, and the collector's flops in the upper half of the
+band's west end (x = 19 to 141 um) instead of the column. Global placement
+ended at a weighted congestion of 1.11 (1.22 in run 14), and global routing
+with the route stage's adjustments had no overflow::
+
+    M2             2294500        797030           34.74%             0 /  0 /  0
+    M4             3117881       1402708           44.99%             0 /  0 /  0
+    M6             2257170        741683           32.86%             0 /  0 /  0
+    Total         16688387       4078093           24.44%             0 /  0 /  0
+
+Setup failed on 12 endpoints by up to 344 ps (TNS -849 ps), all of them
+within about 60 ps except two::
+
+    u_partition_relay_gate.u_icg/ENA                  -329.3
+    u_trap_control.collector_base[33]_reg/SI          -344.1
+    u_trap_control.trap_done_error_reg/D               -65.1
+
+Both start at the trap command valid ``cmd_valid[3]``. The repair drove
+340 um of its net from one buffer (434 ps of wire), and the scan neighbour
+next to the flop was fed from the end of that wire.
+
+Runs 17 and 18: long wires
+--------------------------
+
+Run 17 gave the repair a repeater every 150 um at most
+(``repair_design -max_wire_length 150``), and run 18 also kept the flops in
+place when the high fanout trees are rebuilt after global placement. Both
+left the two paths as they were (-318.1 and -268.1 ps). In the database the
+net runs from x = 217 to 591 um in one piece: the tree rebuilt by place had
+put ``cmd_valid[3]``'s scan neighbour and the relay's gate into a group
+whose buffer stood at x = 652, so the signal ran east 430 um and came back.
+
+Run 19: the trap command's relay, loads near the driver, macros on tracks
+-------------------------------------------------------------------------
+
+Fixes:
+
+- The relay's clock gate in the band takes its enable from a flop of its own
+  in trap control (``partition_start_any``, the accept of the same cycle as
+  ``cmd_valid``), so that wire has one load. The bench passed all runs with
+  the change (``vgpr_save_cycles`` 1,102).
+- A tree rebuilt by place leaves the loads within 30 um of its driver on the
+  driver's net, and after global placement it no longer moves the driving
+  flop.
+- Every hard object goes onto the site or row grid and then moves by whole
+  sites or rows until its pins lie on the top's tracks (design review item
+  21): the LDS SRAMs at y = 2.16 um, the collector's SRAM at 101.52 um and
+  the partitions at x = 36.288, 265.248, 493.776 and 722.736 um.
+
+Setup and hold are met after detailed placement, and the global route has
+no overflow::
+
+    final |  11 |  195 |  12 |  2 |  7 |  -0.0% |  0.308 | ... | 0 | u_write_arbiter.u_write_skid.out_data\[375\]_reg/D
+
+    M2             2294210        822541           35.85%             0 /  0 /  0
+    M4             3118046       1389768           44.57%             0 /  0 /  0
+    M6             2256673        718064           31.82%             0 /  0 /  0
+    Total         16687752       4053343           24.29%             0 /  0 /  0
+
+The worst endpoints are the memory write skid's data (+1.6 ps) and the LDS
+read queue (+2.2 ps). The picture ``runs/context_engine_placed.png`` shows
+this run, saved at 0.25 um a pixel and scaled to 1,600 pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 12 14 14 14
+
+   * - run
+     - band
+     - density
+     - WNS, ps
+     - TNS, ps
+     - overflow
+     - cells
+   * - 14
+     - 60 um
+     - 0.60
+     - not valid (views without bus pins)
+     - not valid
+     - 52,638 (3 rounds)
+     - 
+   * - 16
+     - 90 um
+     - 0.35
+     - -344.1
+     - -849
+     - 0
+     - 55,088
+   * - 17, 18
+     - 90 um
+     - 0.35
+     - -318.1
+     - -801
+     - 0 (run 16's routes)
+     - 
+   * - 19
+     - 90 um
+     - 0.35
+     - +1.6
+     - 0
+     - 0
+     - 56,246
+
+The partition views of runs 16 to 19 come from the placed partition of run
+simd_slice_route_6, with its trial clock tree (insertion 219 to 322 ps),
+which has the routed partition's size and pins. Hold is +10.5 ps at SS with
+ideal clocks. The top's clock tree, routing and sign-off were not run in
+these runs.

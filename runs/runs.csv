@@ -22,3 +22,9 @@ context_engine_place_11,context_engine,detailed placement (long nets rebuilt by 
 context_engine_place_12,context_engine,detailed placement (reset by region),-20.6,-21,12.7,not run,not run,9643
 context_engine_place_13,context_engine,detailed placement (flop-move rule; reverted),-170.0,-279,12.7,not run,not run,9642
 simd_slice_route_6,simd_slice,routed then ECO stage and final reports (GDS and sign-off not run),40.4,0.0,8.0,0,0,3866
+context_engine_place_14,context_engine,detailed placement and three rounds of global routing (60 um band; partition views without bus pins),not valid,not valid,not valid,52638,not run,not run
+context_engine_place_15,context_engine,global placement stopped by hand (90 um band at density 0.60),not run,not run,not run,not run,not run,not run
+context_engine_place_16,context_engine,detailed placement and global route (90 um band at density 0.35),-344.1,-849,10.5,0,not run,9624
+context_engine_place_17,context_engine,detailed placement repeated with a repeater every 150 um,-318.1,-801,not recorded,not run,not run,not run
+context_engine_place_18,context_engine,detailed placement repeated keeping the flops of rebuilt trees in place,-318.1,-801,not recorded,not run,not run,not run
+context_engine_place_19,context_engine,detailed placement and global route,1.6,0,10.5,0,not run,9603

@@ -1,8 +1,7 @@
 # UNIT ANCHORS
 # The flops of each register slice are spread over the lower half of the band
 # right above its partition, those of the LDS staging over the east column
-# above its SRAMs, and those of the collector, trap control and ring node over the west
-# column, and the band's own units as below. Their logic follows them in
+# above its SRAMs, and the other units as below. Their logic follows them in
 # global placement. The reset distribution flops stay free to settle
 # between their ends.
 set block [ord::get_db_block]
@@ -11,8 +10,9 @@ set core_x0 [expr {[$core xMin] / 1000.0}]
 set core_x1 [expr {[$core xMax] / 1000.0}]
 set core_y0 [expr {[$core yMin] / 1000.0}]
 set core_y1 [expr {[$core yMax] / 1000.0}]
-set band_y [expr {$core_y1 - 148 * 0.27}]
-set band_middle [expr {$band_y + 74 * 0.27}]
+source flow/context_engine/outline.tcl
+set band_y [expr {$core_y1 - $band}]
+set band_middle [expr {$band_y + ($band_rows / 2) * $row_height}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "simd_slice"} continue
@@ -57,10 +57,14 @@ set east_x [expr {$core_x1 - 105.0}]
 set sram_top [expr {$core_y0 + 84.0 + 2.0}]
 puts "LDS staging: [anchor_flops {u_lds_staging.} $east_x $sram_top $core_x1 $core_y1] flops"
 
-# Trap control and the collector fill the upper two thirds of the west
-# column, nearer the band that their commands and streams cross, and the
+# The collector's flops stand in the upper half of the band's west end, east
+# of its SRAM's pin side. Held to the
+# 30 um column, its two word registers took the column's whole height, and
+# global routing ran out of vertical tracks there. Trap control fills the
+# upper part of the column, nearer the band that its commands cross, and the
 # ring node the rest.
 set west_x1 [expr {$core_x0 + 30.0}]
 set west_split [expr {$core_y0 + 45.0}]
-puts "west column: [anchor_flops {u_state_collector. u_trap_control.} $core_x0 $west_split $west_x1 $core_y1] flops"
+puts "collector: [anchor_flops {u_state_collector.} [expr {$core_x0 + 18.0}] $band_middle [expr {$core_x0 + 140.0}] $core_y1] flops"
+puts "west column: [anchor_flops {u_trap_control.} $core_x0 $west_split $west_x1 $core_y1] flops"
 puts "ring node: [anchor_flops {u_ring_node.} $core_x0 $core_y0 $west_x1 $west_split] flops"

@@ -12,18 +12,11 @@ puts "scan flops: [swap_scan_flops scan_en]"
 # OUTLINE
 # Four partitions side by side on a 4 um strip along the south edge, 5 um
 # apart, with the 30 um west column, the 105 um east column and, 5 um above
-# them, the 40 um north band. Every band is a whole number of rows.
+# them, the north band (see outline.tcl). Every band is a whole number of rows.
 set partition [[ord::get_db] findMaster simd_slice]
 set partition_width [expr {[$partition getWidth] / 1000.0}]
 set partition_height [expr {[$partition getHeight] / 1000.0}]
-set row_height 0.27
-set site_width 0.054
-set strip [expr {15 * $row_height}]
-set band [expr {148 * $row_height}]
-set band_gap [expr {18 * $row_height}]
-set gap 5.0
-set west 30.0
-set east 105.0
+source flow/context_engine/outline.tcl
 set width [expr {$west + $gap + 4 * $partition_width + 3 * $gap + $gap + $east}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {$strip + $partition_height + $band_gap + $band}]

@@ -12,9 +12,12 @@ if {[llength [[[find_port scan_en] getNet] getITerms]] > 1000} {
 
 # SPREAD HIGH FANOUT NETS
 # The reset's tree, built again by place before the timing-driven global
-# placement, is built once more on the final places.
+# placement, is built once more on the final places. The flops stay where
+# that placement put them: moved to the centre of its loads, the trap
+# command valid left its scan neighbour 500 um behind (run
+# context_engine_place_16).
 source flow/context_engine/spread.tcl
-puts "trees rebuilt by place: [spread_high_fanout_nets 20]"
+puts "trees rebuilt by place: [spread_high_fanout_nets 20 0]"
 
 # GATES AT THE FAR END
 # A gate that meets a signal from 500 um away was often placed at the far
@@ -39,9 +42,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # ELECTRICAL REPAIR
 # Repair buffers on long top nets can land over a partition, up to 45 um from
-# the nearest row, so legalization may move a cell up to 250 rows.
+# the nearest row, so legalization may move a cell up to 250 rows. A
+# repeater every 150 um at most: left to slew and load alone, the repair
+# drove 340 um of the trap command's valid from one buffer (434 ps), and
+# setup repair did not rebuild it (run context_engine_place_16).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 150
 detailed_placement -max_displacement {600 250}
 
 # SETUP REPAIR

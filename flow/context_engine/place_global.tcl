@@ -1,5 +1,5 @@
 source flow/common/load.tcl
-read_db $build/taps.odb
+read_db $build/pdn.odb
 source flow/common/constraints.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
@@ -26,7 +26,7 @@ source flow/context_engine/scan_chains.tcl
 # are rebuilt by place.
 puts "scan enable groups: [buffer_enable scan_en 48 BUFx4_ASAP7_75t_L]"
 source flow/context_engine/spread.tcl
-puts "trees rebuilt by place: [spread_high_fanout_nets 20]"
+puts "trees rebuilt by place: [spread_high_fanout_nets 20 1]"
 
 # GLOBAL PLACEMENT
 set drivers [list -routability_driven]

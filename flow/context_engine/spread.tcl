@@ -67,16 +67,25 @@ proc collapse_tree {net cells leaves} {
   return $inverted
 }
 
-proc spread_net {net group_size buffer_cell} {
+proc spread_net {net group_size buffer_cell move_flops} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set name [$net getName]
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] driver_x driver_y }
+  }
+
+  # Loads within 30 um of the driver stay on its net. Grouped with far loads,
+  # a scan neighbour was fed from a buffer 400 um away (run
+  # context_engine_place_16).
   set level 0
   while 1 {
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       lassign [[$iterm getInst] getLocation] x y
+      if {$driver_x ne "" && abs($x - $driver_x) + abs($y - $driver_y) < 30000} continue
       lappend loads [list $x $y $iterm]
     }
     if {[llength $loads] <= $group_size} break
@@ -113,7 +122,7 @@ proc spread_net {net group_size buffer_cell} {
       incr count
     }
   }
-  if {$level == 0} { return 0 }
+  if {$level == 0 || !$move_flops || ![llength $loads]} { return $level }
   set sum_x 0
   set sum_y 0
   foreach load $loads {
@@ -139,8 +148,9 @@ proc spread_net {net group_size buffer_cell} {
 # than half the block's width: the loads of each polarity on one net, then,
 # where there are more than group_size, groups of nearby loads behind a
 # buffer at their centroid, level by level, with a flop that drives the tree
-# moved to the centroid of the last level. The repair builds the wires.
-proc spread_high_fanout_nets {group_size} {
+# moved to the centroid of the last level if move_flops is set. The repair
+# builds the wires.
+proc spread_high_fanout_nets {group_size move_flops} {
   set block [ord::get_db_block]
   set core_width [[$block getCoreArea] dx]
   set trees {}
@@ -174,7 +184,7 @@ proc spread_high_fanout_nets {group_size} {
     lassign $tree net cells leaves
     set inverted [collapse_tree $net $cells $leaves]
     set line "[$net getName]: [llength $cells] repeaters taken out, [llength $leaves] loads,"
-    append line " [spread_net $net $group_size BUFx4_ASAP7_75t_L] levels"
+    append line " [spread_net $net $group_size BUFx4_ASAP7_75t_L $move_flops] levels"
 
     # The inverter joins the net after its tree is built, beside the driver.
     if {$inverted ne ""} {
@@ -187,7 +197,7 @@ proc spread_high_fanout_nets {group_size} {
         $inverter setLocation {*}$location
         [$inverter findITerm A] connect $net
       }
-      append line ", inverted [spread_net $inverted $group_size BUFx4_ASAP7_75t_L] levels"
+      append line ", inverted [spread_net $inverted $group_size BUFx4_ASAP7_75t_L $move_flops] levels"
     }
     if {[llength $leaves] >= 200} { puts $line }
   }
