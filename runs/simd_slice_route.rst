@@ -334,3 +334,46 @@ Not checked
 Setup and hold here are from estimates, not extracted parasitics. The SRAM
 view is typical-only with a 10% derate, so the SRAM paths are estimates.
 Clock slew at TT and the sign-off checks were not run on these databases.
+
+Run 6: sign-off
+---------------
+
+Run 6 was rebuilt from the current flow, with the rows cut before the power
+grid and the core sized with a growth of 1.26 (221.62 x 88.83 um). Its route
+stage took 67 minutes on eight threads (global route overflow 0, 0 DRC,
+51.6% utilization), and the ECO stage above made its final database. The
+GDS, the final reports in both modes and the views followed with ``make
+slice-views``.
+
+The first ``signoff run`` failed only on the four pending rows of run 5:
+every check under them passed, and sign-off asked for the rows to go::
+
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row simd_slice:routing: remove the row
+
+With the rows removed, the second run passed::
+
+    SIGNOFF PASS simd_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The M2 rail shorts of run 5 are gone, since the rails now follow the rows
+that the taps stage cuts around the SRAMs. The project's checks on the
+final database gave utilization 51.58% and SLVT 5.36% (pass), the scan
+shift through all four chains intact (pass), port registers within 16.9 ps
+of their mean (pass) and a clock insertion of 255.2 ps against the 150 ps
+target (fail, pending). ``signoff run`` took 18 minutes on six threads.
+
+==============================  ==========  ==========
+sign-off figure                 run 5       run 6
+==============================  ==========  ==========
+setup slack, ns                 0.0196      0.0404
+hold slack, ns                  -0.0042     0.0080
+power, mW                       35.9        35.8
+static IR drop                  0.66%       0.72%
+cell area, um2                  3,871       3,866
+core area, um2                  19,326      19,686
+wire length, um                 326,222     327,706
+checks failed                   4           0
+==============================  ==========  ==========
+
+The picture ``runs/simd_slice_routed.png`` is the final report's picture of
+run 6, reduced to 700 pixels.

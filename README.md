@@ -9,7 +9,9 @@ reverse. It is built in ASAP7 at 1.1 GHz as a top level, `context_engine`,
 with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 21 SRAM macros in all.
 
-![simd_slice after detailed routing (simd_slice_route_5)](runs/simd_slice_routed.png)
+![simd_slice after detailed routing (simd_slice_route_6)](runs/simd_slice_routed.png)
+
+![context_engine after detailed placement (context_engine_place_19)](runs/context_engine_placed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), with the
 interface in `doc/interface.rst` and the review of the plan in
@@ -18,27 +20,28 @@ interface in `doc/interface.rst` and the review of the plan in
 ## Targets and measured results
 
 Every figure names the run that gave it. Runs are listed in `runs/runs.csv`
-and described in `runs/*.rst`. Figures of simd_slice_route_5 are from the
-routed partition with extracted parasitics, as `signoff` measured them.
+and described in `runs/*.rst`. Figures of simd_slice_route_6 are from the
+routed partition with extracted parasitics, as `signoff` measured them
+(`runs/signoff.csv`).
 Figures at placement are taken with ideal clocks at SS and are not sign-off
 figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +19.6 ps at SS; hold -3.1 ps at SS and -4.2 ps at FF on one endpoint (`scan_in[1]` to its first scan flop) | simd_slice_route_5 |
-| core clock, top | as above | WNS -20.6 ps, TNS -21 ps, one endpoint, after detailed placement, on the earlier placed partition's views (219.2 x 85.6 um); -263.7 ps on the routed partition's size before the last placement fixes | context_engine_place_12, runs/context_engine_place.rst; context_engine_place_5, runs/context_engine_backend.rst |
-| routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing | simd_slice_route_5 |
-| routing, top | as above | global route overflow 745,294 with five congestion passes; not detail-routed | context_engine_place_5 |
-| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | mean 249.6 ps, port registers within 28.5 ps (extracted, SS) | simd_slice_route_5 |
-| max slew | 320 ps | 3 pins over at SS (323.2 ps) and 80 at FF (340.4 ps) in the partition | simd_slice_route_5 |
+| core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
+| core clock, top | as above | WNS +1.6 ps, TNS 0, hold +10.5 ps after detailed placement, ideal clocks, on the placed views of the partition of simd_slice_route_6; no clock tree yet | context_engine_place_19, runs/context_engine_place.rst |
+| routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
+| routing, top | as above | global route overflow 0 with the route stage's layer adjustments (90 um band); not detail-routed | context_engine_place_19 |
+| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 255.2 ps, port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
+| max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles | `make model`, bench assertion |
-| partition cells | about 23,000 | 22,767 synthesized, 30,781 after routing (4,965 hold buffers) | simd_slice_route_5 |
+| partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage (about 4,900 hold buffers) | simd_slice_route_6 |
 | top's own cells | about 17,000 | 37,422 logic cells, 12,864 flops (2.2 times the plan) | `scripts/size_check.py` |
-| partition utilization | 52% | 52.6% routed | simd_slice_route_5 |
-| SLVT share | at most 32% of cells | 5.4% (partition, routed) | simd_slice_route_5 |
-| static IR drop | 1% partition, 2% top | 0.66% (4.6 mV) in the partition at 35.9 mW; top not run | simd_slice_route_5 |
-| DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck); top not run | simd_slice_route_5 |
+| partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
+| SLVT share | at most 32% of cells | 5.36% (partition, routed), 1.9% (top, placed) | simd_slice_route_6, context_engine_place_19 |
+| static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW; top not run | simd_slice_route_6 |
+| DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck); top not run | simd_slice_route_6 |
 
 ## Status
 
@@ -49,30 +52,27 @@ for the collector (doc/design_review.rst, items 10 to 12). The testbench
 passes all twelve runs at both levels, with coverage and mutants, and a
 partition bench of its own.
 
-The partition is routed clean and has run the whole sign-off
-(simd_slice_route_5, runs/simd_slice_route.rst). It is not signed off:
-`signoff run` gave SIGNOFF FAIL with 23 checks passed, and routing (8 supply rail shorts along the SRAMs' lower edges), slack (hold -4.2 ps on one scan input path), clocks (67 ps clock slew at one register) and electrical (slew over 320 ps on 83 pins) failed. The top is placed and
-meets the -45 ps placement bar at -20.6 ps on the earlier partition views, but its global route overflows (run 5), so the top has
-no clock tree, routing, GDS or sign-off yet (runs/context_engine_backend.rst).
-RTL freeze is not declared. Open items with their figures stand in
-`signoff/pending`.
+The partition is routed clean, repaired by the ECO stage and signed off:
+`signoff run` gave SIGNOFF PASS with 27 checks passed (simd_slice_route_6,
+runs/simd_slice_route.rst). The project's checks on it pass for scan shift
+and utilization, and fail for the clock insertion (255.2 ps against 150 ps).
+The top is placed on its 90 um band with setup met and no global route
+overflow (context_engine_place_19), but has no clock tree, routing, GDS or
+sign-off yet: a trial of the partition's tree stage at the top spread the
+registers over 437 ps (runs/context_engine_backend.rst). RTL freeze is not
+declared. Open items with their figures stand in `signoff/pending`.
 
 Known misses:
 
-- The top's north band cannot carry the top's wiring: 3.07 m of wire in a
-  46 um band, global route overflow 745,294, most of it over the two middle
-  partitions. The top's own logic is 37,422 cells and 12,864 flops against
-  the planned 17,000 and 7,000, and every wide bus is held in skid buffers
-  on both sides and in a register slice.
-- The top's placed timing (-20.6 ps, context_engine_place_12) was reached
-  on the earlier placed partition's views, not on the routed partition's
-  size, and without a global route; on the routed partition's size the
-  last measured figure is -263.7 ps (context_engine_place_5), from before
-  the last placement fixes.
-- The partition: one hold endpoint from `scan_in[1]` (-4.2 ps at FF), slew
-  over 320 ps on 80 pins at FF, utilization 52.6% against 52%, and a clock
-  insertion of 249.6 ps against the 150 ps target. The repair margins that
-  removed most slew misses cost 1,400 more hold buffers.
+- The top has no clock tree. The partition's tree stage, run on the top
+  by hand, spread the top's registers over 437 ps and left hold 477 ps
+  short, so the top needs a tree stage of its own.
+- The top's own logic is 37,422 cells and 12,864 flops against the planned
+  17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
+  (doc/design_review.rst, items 13 to 21). The west pins beside the
+  collector's SRAM are not yet kept out of the stretch where no row lies
+  within 10 um.
+- The partition's clock insertion is 255.2 ps against the 150 ps target.
 - The bench does not cover 32,767 outstanding write beats or a wrap of the
   16-bit completion counters, does not send a `mem_wr_done` with nothing
   outstanding, and checks only that `trap_done_valid` is not early, not its
@@ -96,13 +96,12 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the partition's flow through placement with its floorplan and scan checks, the four-state reset check and the size check |
 | `make model` | the Murphi models of the notification order and the save-issue pipeline (outside CI, about four minutes) |
 | `make slice`, `make top` | the flow of each level through placement, one checkpoint a stage, under `build/` |
-| `make slice-cts slice-route slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), GDS, final reports and its views for the top |
-| `make top-cts top-route top-gds top-final` | the same for the top, on the routed partition's views |
+| `make slice-cts slice-route slice-eco slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), the ECO stage on the extracted routing with fill, GDS, final reports and its views for the top |
+| `make top-cts top-route top-eco top-gds top-final` | the same for the top, on the routed partition's views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's checks |
 | `make checks` | the project's own checks: scan shift through every chain, flat timing across the levels, utilization, SLVT share, channel widths and clock arrival at the partition boundary |
 
 `THREADS` sets the thread count of every run (8 by default); results repeat
-exactly at a fixed count. The partition of simd_slice_route_5 was built to
-its clock tree and routed on eight threads, about 1 h 25 min in all, of
-which detailed routing took 50 minutes. `signoff run` on it took about 20
-minutes on eight threads.
+exactly at a fixed count. The partition of simd_slice_route_6 took 67
+minutes in its route stage on eight threads and 56 minutes in its ECO stage
+on six. `signoff run` on it took 18 minutes on six threads.
