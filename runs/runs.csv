@@ -21,7 +21,7 @@ context_engine_place_10,context_engine,detailed placement,-124.3,-2645,12.7,not 
 context_engine_place_11,context_engine,detailed placement (long nets rebuilt by place),-99.2,-2076,12.7,not run,not run,9660
 context_engine_place_12,context_engine,detailed placement (reset by region),-20.6,-21,12.7,not run,not run,9643
 context_engine_place_13,context_engine,detailed placement (flop-move rule; reverted),-170.0,-279,12.7,not run,not run,9642
-simd_slice_route_6,simd_slice,routed, ECO stage, GDS and sign-off run (SIGNOFF PASS),40.4,0.0,8.0,0,0,3866
+simd_slice_route_6,simd_slice,routed then ECO stage; GDS and sign-off run (SIGNOFF PASS),40.4,0.0,8.0,0,0,3866
 context_engine_place_14,context_engine,detailed placement and three rounds of global routing (60 um band; partition views without bus pins),not valid,not valid,not valid,52638,not run,not run
 context_engine_place_15,context_engine,global placement stopped by hand (90 um band at density 0.60),not run,not run,not run,not run,not run,not run
 context_engine_place_16,context_engine,detailed placement and global route (90 um band at density 0.35),-344.1,-849,10.5,0,not run,9624
