@@ -123,8 +123,8 @@ The top's band grew from 40 to 90 um, its placement density fell to 0.35, the co
    * - 16
      - The collector's new place had no extent, and read literally its port flops would move 19 um or more from their pins. West pins beside the collector's SRAM (y = 99 to 125 um) have no row within 19.8 um.
      - minor
-     - The region is written down (x = 19 to 141 um, upper half of the band), and the port flops stay at their pins. The pins beside the SRAM are not yet kept out of that stretch.
-     - specification, Top. Open: pin placement beside the collector's SRAM
+     - The region is written down (x = 19 to 141 um, upper half of the band), and the port flops stay at their pins. The west pins keep clear of the SRAM and its 2 um row halo.
+     - specification, Top; ``flow/context_engine/pins.tcl``, run context_engine_place_21 (no west pin between y = 99.52 and 125.12 um)
    * - 17
      - With a 90 um band a register slice could stand 95 um from its partition's pins, against the 60 um that the partition's budgets assume.
      - minor

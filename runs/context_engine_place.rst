@@ -523,3 +523,36 @@ simd_slice_route_6, with its trial clock tree (insertion 219 to 322 ps),
 which has the routed partition's size and pins. Hold is +10.5 ps at SS with
 ideal clocks. The top's clock tree, routing and sign-off were not run in
 these runs.
+
+Runs 20 and 21: west pins clear of the collector's SRAM, long wires again
+-------------------------------------------------------------------------
+
+Run 20 kept the west pins out of the stretch beside the collector's SRAM and
+its row halo (design review item 16), which moved the pins and so the whole
+placement. Setup then failed by 46.8 ps (TNS -298 ps) at trap control's
+completion targets, behind another long wire::
+
+    u_write_arbiter.beat_accepted_reg/QN                   55.5
+    wire42670/Y (BUFx16f, 61.0 fF)                         82.5
+    wire42667/Y (BUFx12f)                                 358.6   350 um from one buffer
+    ... six OR gates of the completion compare ...
+    u_trap_control.done_target[1][13]_reg/D                        -46.8
+
+A repair with a repeater every 150 um at most, run by hand on that placed
+database, found eight such wires and took this path to +74.9 ps. Setup
+repair takes out repeaters that it finds slack (``Removed 7 buffers``) and
+legalizing moves the others, after the electrical repair has run. The place
+stage therefore repairs long wires once more after setup repair (65 long
+wires, 100 buffers in run 21).
+
+==========  ==========  ==========  ==========  ==========  ==========
+run         WNS, ps     TNS, ps     hold, ps    overflow    cells
+==========  ==========  ==========  ==========  ==========  ==========
+20          -46.8       -298        +11.8       0           56,375
+21          +0.2        0           +11.8       0           56,475
+==========  ==========  ==========  ==========  ==========  ==========
+
+The global route of run 21 again had no overflow (M2 35.7%, M4 44.5%, M6
+31.7% used). The picture ``runs/context_engine_placed.png`` now shows run
+21. The place stage took 203 s and the report stage, with its ten rounds of
+global routing, 1,003 s, both on four threads.

@@ -28,3 +28,5 @@ context_engine_place_16,context_engine,detailed placement and global route (90 u
 context_engine_place_17,context_engine,detailed placement repeated with a repeater every 150 um,-318.1,-801,not recorded,not run,not run,not run
 context_engine_place_18,context_engine,detailed placement repeated keeping the flops of rebuilt trees in place,-318.1,-801,not recorded,not run,not run,not run
 context_engine_place_19,context_engine,detailed placement and global route,1.6,0,10.5,0,not run,9603
+context_engine_place_20,context_engine,detailed placement and global route (west pins clear of the collector's SRAM),-46.8,-298,11.8,0,not run,9615
+context_engine_place_21,context_engine,detailed placement and global route (long wires repaired after setup repair),0.2,0,11.8,0,not run,9634

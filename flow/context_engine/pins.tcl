@@ -37,7 +37,12 @@ place_pin -pin_name core_clk -layer M5 -location [list $centre [expr {$die_heigh
 set_io_pin_constraint -region top:[expr {$centre - 200}]-[expr {$centre + 200}] -pin_names [get_ports mem_*]
 set_io_pin_constraint -region right:* -pin_names [get_ports lds_*]
 set_io_pin_constraint -region left:* -pin_names [get_ports {sgpr_* state_* trap_* vmem_* ring_* core_rst_n engine_ready scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The west pins keep clear of the collector's SRAM and its row halo, beside
+# which no row lies within 10 um of the edge.
+set collector [$block findInst u_state_collector.u_sram.u_macro]
+set box [$collector getBBox]
+set keep_out "left:[expr {[$box yMin] / 1000.0 - 2.0}]-[expr {[$box yMax] / 1000.0 + 2.0}]"
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -exclude $keep_out
 
 set unplaced {}
 foreach port [$block getBTerms] {

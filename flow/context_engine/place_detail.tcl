@@ -54,6 +54,15 @@ detailed_placement -max_displacement {600 250}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 -max_passes $::env(REPAIR_PASSES)
 detailed_placement -max_displacement {600 250}
+
+# LONG WIRES AGAIN
+# Setup repair takes out repeaters where it finds them slack, and legalizing
+# moves the rest, which left eight wires of over 150 um. One of them, 350 um
+# from the arbiter to trap control behind one buffer, failed by 47 ps (run
+# context_engine_place_20).
+estimate_parasitics -placement
+repair_design -max_wire_length 150
+detailed_placement -max_displacement {600 250}
 optimize_mirroring
 global_connect
 check_placement

@@ -11,7 +11,7 @@ with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 
 ![simd_slice after detailed routing (simd_slice_route_6)](runs/simd_slice_routed.png)
 
-![context_engine after detailed placement (context_engine_place_19)](runs/context_engine_placed.png)
+![context_engine after detailed placement (context_engine_place_21)](runs/context_engine_placed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), with the
 interface in `doc/interface.rst` and the review of the plan in
@@ -29,9 +29,9 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | WNS +1.6 ps, TNS 0, hold +10.5 ps after detailed placement, ideal clocks, on the placed views of the partition of simd_slice_route_6; no clock tree yet | context_engine_place_19, runs/context_engine_place.rst |
+| core clock, top | as above | WNS +0.2 ps, TNS 0, hold +11.8 ps after detailed placement, ideal clocks, on the placed views of the partition of simd_slice_route_6; no clock tree yet | context_engine_place_21, runs/context_engine_place.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | as above | global route overflow 0 with the route stage's layer adjustments (90 um band); not detail-routed | context_engine_place_19 |
+| routing, top | as above | global route overflow 0 with the route stage's layer adjustments (90 um band); not detail-routed | context_engine_place_21 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 255.2 ps, port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
@@ -39,7 +39,7 @@ figures.
 | partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage (about 4,900 hold buffers) | simd_slice_route_6 |
 | top's own cells | about 17,000 | 37,422 logic cells, 12,864 flops (2.2 times the plan) | `scripts/size_check.py` |
 | partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
-| SLVT share | at most 32% of cells | 5.36% (partition, routed), 1.9% (top, placed) | simd_slice_route_6, context_engine_place_19 |
+| SLVT share | at most 32% of cells | 5.36% (partition, routed), 2.0% (top, placed) | simd_slice_route_6, context_engine_place_21 |
 | static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW; top not run | simd_slice_route_6 |
 | DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck); top not run | simd_slice_route_6 |
 
@@ -57,7 +57,7 @@ The partition is routed clean, repaired by the ECO stage and signed off:
 runs/simd_slice_route.rst). The project's checks on it pass for scan shift
 and utilization, and fail for the clock insertion (255.2 ps against 150 ps).
 The top is placed on its 90 um band with setup met and no global route
-overflow (context_engine_place_19), but has no clock tree, routing, GDS or
+overflow (context_engine_place_21), but has no clock tree, routing, GDS or
 sign-off yet: a trial of the partition's tree stage at the top spread the
 registers over 437 ps (runs/context_engine_backend.rst). RTL freeze is not
 declared. Open items with their figures stand in `signoff/pending`.
@@ -69,9 +69,7 @@ Known misses:
   short, so the top needs a tree stage of its own.
 - The top's own logic is 37,422 cells and 12,864 flops against the planned
   17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
-  (doc/design_review.rst, items 13 to 21). The west pins beside the
-  collector's SRAM are not yet kept out of the stretch where no row lies
-  within 10 um.
+  (doc/design_review.rst, items 13 to 21).
 - The partition's clock insertion is 255.2 ps against the 150 ps target.
 - The bench does not cover 32,767 outstanding write beats or a wrap of the
   16-bit completion counters, does not send a `mem_wr_done` with nothing
