@@ -62,12 +62,12 @@ TOP_ECO_ENV := TYPICAL_MACRO_LIB_FILES="$(TOP_SRAM_LIBS) $(SLICE_BUILD)/views/si
 
 top-cts: $(FF_LIBS)
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) cts $(TOP_BUILD)/placed.odb $(TOP_VIEWS) \
-	  $(BACKEND_TCL) $(TOP_SDC) flow/common/cts.tcl -- $(OPENROAD) flow/common/cts.tcl
+	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/cts.tcl -- $(OPENROAD) flow/context_engine/cts.tcl
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
 
 top-route: top-cts
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) route $(TOP_BUILD)/cts.odb $(TOP_VIEWS) \
-	  $(BACKEND_TCL) $(TOP_SDC) flow/common/route.tcl -- $(OPENROAD) flow/common/route.tcl
+	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/route.tcl -- $(OPENROAD) flow/context_engine/route.tcl
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
 top-eco: top-route $(TT_LIBS)

@@ -84,3 +84,88 @@ endpoints. The tree stage of the partition, which holds one unit's flops in
 220 x 90 um, does not carry over to a 1 mm top with some 70 clock gates, so
 the top gets a tree stage of its own: the cause of the spread and of the
 hold misses was still being traced when this was written.
+
+Top clock tree stage (context_engine_cts_1 and _2)
+==================================================
+
+The top got a tree stage of its own, ``flow/context_engine/cts.tcl``, after
+the trial above. On an earlier placement (run 18) we traced the trial's
+faults to four causes. The builder put all 65 clock gates and the four
+partition pins on one macro tree, with about 11,400 gated flops hanging
+below it. It padded that tree with 215 delay buffers to meet the register
+tree, which put the insertion at 785 to 841 ps. It fed the ring node's leaf
+from x = 852 um (1,180 ps, the -477 ps hold). And it balanced the partition
+pins to the view's latest clock path instead of its mean.
+
+The new stage works in layers. Ungated registers get a tap per group of up
+to 128 in each of 16 tiles, and the builder makes compact local trees below
+taps and gates without insertion delays. A binary trunk of three levels runs
+along the middle of the band, with the same wire and repeater count on
+every path. Loads hang on it in groups of up to six, with pad chains so
+that each arrives on time. Each partition pin is brought in early by the
+insertion that its view gives (the midpoint of its min and max clock tree
+paths, 165.3 ps at SS and 108.7 ps at FF). Port registers more than 20 ps
+off the mean move to a nearby leaf of their own gate.
+
+Both runs ran ``make top-cts`` on eight threads on the placement of
+context_engine_place_21, with the views of simd_slice_route_6. The tree
+came out the same in both::
+
+    tree at SS: mean 642.8, 597.6 to 664.2, port registers within 21.4 of the mean
+      u_slice0/core_clk at 476.3 ps, -1.2 against the mean less 165.3
+    tree at FF: mean 413.0, 379.0 to 438.9, port registers within 25.9 of the mean
+
+Clock gate enables
+------------------
+
+Run 1 ended at -127.1 ps on the enable of port 0's save skid gate. The
+enable's last gate (an AOI21) stood at x = 519 um, next to the write
+arbiter, while the partition pin that feeds it is at x = 134 um and the
+clock gate at x = 190 um, so ``save_valid`` crossed 394 um of the band and
+came back. Placement timed the gates with ideal clocks. A built tree
+reaches a gate about 130 ps ahead of its registers, and that only shows
+after the tree. Run 2 adds a step before timing repair. Where an enable
+fails, its last gate moves next to the clock gate and the repeaters around
+it come out. In run 2 it moved 14 such gates, the farthest 394 um. Tried by
+hand on the database of run 1, the step took that path from -127.1 to
++5.5 ps.
+
+Input ports
+-----------
+
+What is left are input ports into the trap skid and the restore
+distributor, 20 of them over -19 ps. Their launch is a reference
+register's arrival, late by 5% for setup and early by 5% for hold, with no
+common path to credit. The capturing registers also sit on other branches
+than the reference, and those branches scale differently between corners.
+One capturing register is 23 ps ahead of the reference at SS and 29 ps
+behind it at FF. So hold at FF needs about 90 ps on these paths, while the
+455 ps budget leaves them about 300 ps at SS. Hold repair put eight BUFx2
+(RVT) on ``trap_sgpr_count[5]``, 290 ps at SS, and left 49 ps of hold slack
+at FF.
+
+Run 2 adds a last setup pass after hold repair, which keeps the hold
+buffers. It brought the paths to +10 ps before legalization, but the
+legalization of 14,420 hold buffers undid it. Tried by hand on run 2's
+database, setup repair reached +0.03 ps by swapping those hold buffers to
+SLVT, which takes back most of their hold delay. These paths have almost
+no window left. A tree with less insertion, or with the same cells on every
+branch, would widen it.
+
+=====================================  ===============  ===============
+figure                                 run 1            run 2
+=====================================  ===============  ===============
+setup WNS at SS                        -127.1 ps        -59.4 ps
+setup TNS at SS                        -1,760.3 ps      -1,262.7 ps
+hold WNS at SS, FF                     +13.6, -9.1 ps   +13.6, -9.1 ps
+register mean at SS, FF                639.3, 410.4 ps  639.3, 410.4 ps
+register spread at SS                  67.3 ps          67.3 ps
+port registers off the mean at SS, FF  19.7, 23.8 ps    19.7, 23.8 ps
+clock buffers                          2,827            2,827
+hold buffers                           14,423           14,420
+cells                                  73,847           73,849
+stage time, eight threads              27 min           29 min
+=====================================  ===============  ===============
+
+Most of the hold buffers sit on input ports and partition pins, where the
+5% derates of a 640 ps insertion apply without a common path.

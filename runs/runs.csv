@@ -30,3 +30,5 @@ context_engine_place_18,context_engine,detailed placement repeated keeping the f
 context_engine_place_19,context_engine,detailed placement and global route,1.6,0,10.5,0,not run,9603
 context_engine_place_20,context_engine,detailed placement and global route (west pins clear of the collector's SRAM),-46.8,-298,11.8,0,not run,9615
 context_engine_place_21,context_engine,detailed placement and global route (long wires repaired after setup repair),0.2,0,11.8,0,not run,9634
+context_engine_cts_1,context_engine,clock tree (own stage),-127.1,-1760,-9.1,not run,not run,11225
+context_engine_cts_2,context_engine,clock tree (clock gate enables moved to their gates),-59.4,-1263,-9.1,not run,not run,11224

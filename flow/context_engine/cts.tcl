@@ -1,0 +1,756 @@
+source flow/common/corners.tcl
+read_db $build/placed.odb
+source flow/common/constraints.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/common/stage_report.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set start [clock seconds]
+
+# PARTITION INSERTION
+# The partition's view carries the earliest and latest arrival at its own
+# registers as min and max clock tree paths. Its port budgets count from the
+# mean of those registers, so the midpoint of the two stands for it.
+proc view_insertion {files master pin} {
+  set file [lsearch -inline -glob $files */${master}_*.lib]
+  if {$file eq ""} { error "no timing view of $master among $files" }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "$file is not in ps" }
+  set from [string first "pin(\"$pin\")" $text]
+  set times {}
+  foreach side {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $side]
+    if {$from < 0 || ![regexp -start $from $pattern $text -> time]} { error "$file: no ${side}_clock_tree_path on $pin" }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+# MACRO CLOCK PINS OFF THE NET
+# SRAM and partition clock pins join the trunk once the trees below the
+# registers are built, each at its own offset from the register mean.
+set clock_net [[$block findBTerm core_clk] getNet]
+set partitions {}
+set srams {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set pin [[$iterm getMTerm] getName]
+  if {[string match fakeram* [$master getName]]} {
+    lappend srams [list $iterm 60.0 60.0]
+  } else {
+    set insertion_ss [view_insertion $::env(MACRO_LIB_FILES) [$master getName] $pin]
+    set insertion_ff [view_insertion $::env(FAST_MACRO_LIB_FILES) [$master getName] $pin]
+    lappend partitions [list $iterm $insertion_ss $insertion_ff]
+    puts [format "%s/%s insertion %.1f ps at SS, %.1f at FF" [$inst getName] $pin $insertion_ss $insertion_ff]
+  }
+}
+foreach item [concat $srams $partitions] {
+  [lindex $item 0] disconnect
+}
+
+# TILES
+# The top's registers sit in the north band and in the two columns beside
+# the partitions. Tiles are an eighth of the core wide, split at the
+# partitions' north edge.
+set core [$block getCoreArea]
+set band_floor [$core yMin]
+foreach item $partitions {
+  set band_floor [expr {max($band_floor, [[[[lindex $item 0] getInst] getBBox] yMax])}]
+}
+set tile_width [expr {[$core dx] / 8}]
+proc tile_of {iterm} {
+  global core tile_width band_floor
+  lassign [$iterm getAvgXY] found x y
+  return [format "%d_%d" [expr {min(7, int(($x - [$core xMin]) / $tile_width))}] [expr {$y >= $band_floor}]]
+}
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+proc add_buffer {name master location input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc extent {iterms} {
+  set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc halves {iterms} {
+  lassign [extent $iterms] width height
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -command [list apply {{index a b} { expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]} }} $index] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+proc groups {iterms size {span 1e9}} {
+  if {[llength $iterms] <= $size && [tcl::mathfunc::max {*}[extent $iterms]] <= $span} { return [list $iterms] }
+  lassign [halves $iterms] first second
+  return [concat [groups $first $size $span] [groups $second $size $span]]
+}
+
+# UNGATED TAPS
+# The registers without a clock gate get a tap buffer for every group of up
+# to 128 in a tile, so that the builder makes compact trees of about the
+# depth of a clock gate's.
+set gated_nets {}
+set ungated {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  } else {
+    dict lappend ungated [tile_of $iterm] $iterm
+  }
+}
+set tap_nets {}
+dict for {tile iterms} $ungated {
+  foreach group [groups $iterms 128] {
+    set name tap_${tile}_[llength $tap_nets]
+    set net [add_net clknet_$name]
+    add_buffer clkbuf_$name BUFx16f_ASAP7_75t_L [centroid $group] $clock_net $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend tap_nets $net
+  }
+}
+puts "[llength $tap_nets] ungated taps, [llength $gated_nets] clock gates"
+
+# TREES BELOW TAPS AND GATES
+# Without insertion delays the builder puts no delay buffers in, and the
+# trunk takes the balancing over. The builder clones the driver of a net
+# whose sinks lie far apart, so the taps are held fixed while it runs. A
+# cloned clock gate would leave a net without a tree, which stops the stage.
+set tree_options {-no_insertion_delay -root_buf BUFx16f_ASAP7_75t_L
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 12}
+set ring_net [[$block findBTerm ring_clk] getNet]
+set taps [lmap net $tap_nets { [$net getFirstOutput] getInst }]
+foreach inst $taps {
+  $inst setPlacementStatus FIRM
+}
+clock_tree_synthesis -clk_nets [join [lmap net [concat $tap_nets $gated_nets $ring_net] { $net getName }]] {*}$tree_options
+foreach inst $taps {
+  $inst setPlacementStatus PLACED
+}
+
+set trunk_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lappend trunk_loads $iterm
+  set net [[[$iterm getInst] getFirstOutput] getNet]
+  set direct 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getInst] getSourceType] ne "TIMING"} { incr direct }
+  }
+  if {$direct > 10} { error "[$net getName] has no tree: $direct loads without buffers" }
+}
+foreach item $srams {
+  lappend trunk_loads [lindex $item 0]
+}
+set_propagated_clock [all_clocks]
+puts "[llength $trunk_loads] trunk loads, trees built after [expr {[clock seconds] - $start}] s"
+
+# TRUNK
+# core_clk enters at the centre of the north edge. A root buffer under the
+# pin feeds the partition clock pins through a branch of their own, and the
+# registers through a head buffer, which keeps the branch's long wires off
+# the trunk, and a binary trunk along the middle of the band. The trunk's
+# three levels end at the centres of the eight tile columns, with the same
+# wire and the same number of repeaters on every path. The tiles beside the
+# partitions hang on the level above, through a driver at the partitions'
+# edge below the last level, since they lie a tile's height lower.
+# In each tile, a driver for every group of up to six nearby loads (taps,
+# clock gates, SRAMs) hangs directly on the trunk for a first measurement.
+proc branch {name loads net} {
+  if {[llength $loads] <= 3} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  foreach part [halves $loads] side {0 1} {
+    set child [add_net clknet_${name}_$side]
+    add_buffer clkbuf_${name}_$side BUFx16f_ASAP7_75t_L [centroid $part] $net $child
+    branch ${name}_$side $part $child
+  }
+}
+proc trunk_node {name x y input} {
+  set net [add_net clknet_$name]
+  add_buffer clkbuf_$name BUFx16f_ASAP7_75t_L [list [expr {round($x)}] [expr {round($y)}]] $input $net
+  return $net
+}
+
+set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+set root_location [list [$pin_box xMin] [expr {[$core yMax] - 5000}]]
+set root_net [add_net clknet_trunk_root]
+add_buffer clkbuf_trunk_root BUFx16f_ASAP7_75t_L $root_location $clock_net $root_net
+set head_net [add_net clknet_trunk_head]
+add_buffer clkbuf_trunk_head BUFx16f_ASAP7_75t_L $root_location $root_net $head_net
+branch partition [lmap item $partitions { lindex $item 0 }] $root_net
+
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set spine_y [expr {($band_floor + [$core yMax]) / 2.0}]
+set nodes [list [list $centre_x [trunk_node trunk_0 $centre_x $spine_y $head_net]]]
+set levels {}
+foreach {level span repeaters} [list 1 [expr {2 * $tile_width}] 2 2 $tile_width 1 3 [expr {$tile_width / 2}] 0] {
+  set next {}
+  foreach node $nodes {
+    lassign $node x parent
+    foreach sign {-1 1} {
+      set name trunk_${level}_[llength $next]
+      set net $parent
+      for {set step 1} {$step <= $repeaters} {incr step} {
+        set net [trunk_node ${name}_$step [expr {$x + $sign * $span * $step / ($repeaters + 1.0)}] $spine_y $net]
+      }
+      set end [expr {$x + $sign * $span}]
+      lappend next [list $end [trunk_node $name $end $spine_y $net]]
+    }
+  }
+  dict set levels $level [set nodes [lsort -real -index 0 $next]]
+}
+
+set tiles {}
+foreach iterm $trunk_loads {
+  dict lappend tiles [tile_of $iterm] $iterm
+}
+set sources {}
+set group_buffers {}
+set group_of {}
+dict for {tile iterms} $tiles {
+  lassign [split $tile _] column in_band
+  if {$in_band} {
+    dict set sources $tile [lindex [dict get $levels 3] $column 1]
+  } else {
+    set x [lindex [dict get $levels 3] $column 0]
+    dict set sources $tile [trunk_node trunk_column_$column $x $band_floor [lindex [dict get $levels 2] [expr {$column / 2}] 1]]
+  }
+  foreach group [groups $iterms 6] {
+    set name trunk_tile_${tile}_[llength $group_buffers]
+    set net [add_net clknet_$name]
+    lappend group_buffers [add_buffer clkbuf_$name BUFx12f_ASAP7_75t_L [centroid $group] [dict get $sources $tile] $net]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+
+# Repeaters on the long nets of the partition branch are LVT like the rest
+# of the tree.
+estimate_parasitics -placement
+set_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+repair_clock_nets
+unset_dont_use [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# TRUNK LOADS AND THEIR TARGETS
+# A tap or gate is on time when the registers below it arrive at the common
+# target. An SRAM clock pin comes 60 ps ahead of it, because the SRAM inputs
+# need 50 ps of hold and its read data has over 300 ps of setup slack. A
+# partition pin comes ahead by the partition's insertion.
+proc registers_below {inst} {
+  set found {}
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return {} }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend found {*}[registers_below $load]
+    } else {
+      lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+set loads {}
+foreach iterm $trunk_loads {
+  set inst [$iterm getInst]
+  set sram [lsearch -index 0 $srams $iterm]
+  if {$sram >= 0} {
+    dict set loads [$inst getName] [list $iterm sram {} {*}[lrange [lindex $srams $sram] 1 2]]
+  } else {
+    dict set loads [$inst getName] [list $iterm registers [registers_below $inst] 0.0 0.0]
+  }
+}
+foreach item $partitions {
+  lassign $item iterm insertion_ss insertion_ff
+  dict set loads [[$iterm getInst] getName] [list $iterm partition {} $insertion_ss $insertion_ff]
+}
+
+# Clock arrival at a pin, midway between early and late, in ps.
+proc arrival_at {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk $corner]} { error "no core_clk arrival at [get_full_name $pin]" }
+  return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+
+# Each trunk load's own arrival and the arrival that it adds below it, and
+# the register mean, at one corner.
+proc measure {corner} {
+  global loads
+  set ::clock_tree_built 1
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+  set result {}
+  dict for {name load} $loads {
+    lassign $load iterm kind below lead_ss lead_ff
+    set arrival [arrival_at $iterm $corner]
+    if {$kind eq "registers"} {
+      set times {}
+      foreach pin $below {
+        if {[dict exists $registers $pin]} { lappend times [dict get $registers $pin] }
+      }
+      if {![llength $times]} { error "$name drives no register" }
+      set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $arrival}]
+    } else {
+      set offset [expr {$corner eq "ss" ? $lead_ss : $lead_ff}]
+    }
+    dict set result $name [list $arrival $offset]
+  }
+  return [list $mean $result]
+}
+
+# PADS
+# Every load is brought to the latest one by pad buffers. A stage adds about
+# 24 ps at SS, and the rounds after the first use the delay that a pad was
+# seen to add. A load that comes out late by more than half a stage loses its
+# own last pad. Buffers taken off stay in place without a load until the
+# end, since this session's timer fails on an instance removed under it.
+set stage 24.0
+set pads {}
+set pad_count 0
+set idle {}
+proc pad {name count} {
+  global loads pads band_floor
+  set iterm [lindex [dict get $loads $name] 0]
+  lassign [$iterm getAvgXY] found x y
+  if {[lindex [dict get $loads $name] 1] eq "partition"} { set y [expr {max($y, $band_floor)}] }
+  for {set index 0} {$index < $count} {incr index} {
+    set number [incr ::pad_count]
+    set input [$iterm getNet]
+    set output [add_net clknet_pad_$number]
+    $iterm disconnect
+    $iterm connect $output
+    dict lappend pads $name [add_buffer clkbuf_pad_$number BUFx4_ASAP7_75t_L [list $x $y] $input $output]
+  }
+}
+proc unpad {name} {
+  global loads pads idle
+  set iterm [lindex [dict get $loads $name] 0]
+  set last [lindex [dict get $pads $name] end]
+  set input [[$last findITerm A] getNet]
+  $iterm disconnect
+  [$last findITerm A] disconnect
+  [$last findITerm Y] disconnect
+  $iterm connect $input
+  dict set pads $name [lrange [dict get $pads $name] 0 end-1]
+  lappend idle $last
+}
+dict for {name load} $loads {
+  dict set pads $name {}
+}
+
+# GROUPS BY DELAY
+# Each tile's loads are grouped again, up to six within 40 um, by the number
+# of whole pad stages that they need, and every group shares one pad chain
+# ahead of its driver. The target is one stage after the latest load at the
+# first measurement. The new groups load the trunk differently, so where a
+# load then still comes late, the target moves to it and the grouping is
+# made once more from the loads' arrivals less their chains. Buffers of a
+# replaced group are taken off and stay in place without a load until the
+# end.
+proc regroup {target natural} {
+  global tiles sources stage idle group_buffers group_of chains
+  foreach buffer $group_buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    lappend idle $buffer
+  }
+  set group_buffers {}
+  dict for {tile iterms} $tiles {
+    set classes {}
+    foreach iterm $iterms {
+      set name [[$iterm getInst] getName]
+      dict lappend classes [expr {max(0, int(($target - [dict get $natural $name]) / $stage))}] $iterm
+    }
+    dict for {count members} $classes {
+      foreach group [groups $members 6 40000] {
+        set name trunk_tile_${tile}_[incr chains]
+        set location [centroid $group]
+        set input [dict get $sources $tile]
+        set first ""
+        for {set index 0} {$index < $count} {incr index} {
+          set output [add_net clknet_${name}_$index]
+          set buffer [add_buffer clkbuf_${name}_$index BUFx4_ASAP7_75t_L $location $input $output]
+          lappend group_buffers $buffer
+          if {$first eq ""} { set first $buffer }
+          set input $output
+        }
+        set net [add_net clknet_$name]
+        set driver [add_buffer clkbuf_$name BUFx12f_ASAP7_75t_L $location $input $net]
+        lappend group_buffers $driver
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+          dict set group_of [[$iterm getInst] getName] [list $first $driver]
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set chains 0
+lassign [measure ss] mean arrivals
+set sums [dict map {name item} $arrivals { tcl::mathop::+ {*}$item }]
+set target [expr {[tcl::mathfunc::max {*}[dict values $sums]] + $stage}]
+regroup $target $sums
+lassign [measure ss] mean arrivals
+set sums [dict map {name item} $arrivals { tcl::mathop::+ {*}$item }]
+set latest [tcl::mathfunc::max {*}[dict values $sums]]
+puts [format "groups by delay: target %.1f, latest load %+.1f" $target [expr {$latest - $target}]]
+if {$latest > $target + $stage / 2} {
+  set natural {}
+  dict for {name sum} $sums {
+    if {[dict exists $group_of $name] && [lindex [dict get $group_of $name] 0] ne ""} {
+      lassign [dict get $group_of $name] first driver
+      set sum [expr {$sum - [arrival_at [$driver findITerm A] ss] + [arrival_at [$first findITerm A] ss]}]
+    }
+    dict set natural $name $sum
+  }
+  set target $latest
+  regroup $target $natural
+}
+set chain_stages [llength [lsearch -all -glob [lmap buffer $group_buffers { [$buffer getMaster] getName }] BUFx4*]]
+puts "[llength $group_buffers] group buffers, $chain_stages of them in chains"
+
+set changed {}
+for {set round 0} {$round < 6} {incr round} {
+  lassign [measure ss] mean arrivals
+  set steps {}
+  dict for {name count} $changed {
+    lassign [dict get $arrivals $name] arrival offset
+    lappend steps [expr {($arrival + $offset - [dict get $sums $name]) / $count}]
+  }
+  if {[llength $steps]} { set stage [expr {min(36.0, max(18.0, [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]))}] }
+  set sums [dict map {name item} $arrivals { tcl::mathop::+ {*}$item }]
+  set errors [dict map {name sum} $sums { expr {$sum - $target} }]
+  puts [format "round %d: register mean %.1f, loads %.1f to %+.1f about a target of %.1f, stage %.1f" \
+    $round $mean [tcl::mathfunc::min {*}[dict values $errors]] [tcl::mathfunc::max {*}[dict values $errors]] $target $stage]
+  dict for {name error} $errors {
+    if {abs($error) > $stage} { puts [format "  %s %+.1f" $name $error] }
+  }
+  set changed {}
+  dict for {name error} $errors {
+    if {$error > $stage / 2 && [llength [dict get $pads $name]]} {
+      unpad $name
+      dict set changed $name -1
+      continue
+    }
+    set count [expr {int(-$error / $stage + 0.5)}]
+    if {$count > 0} {
+      pad $name $count
+      dict set changed $name $count
+    }
+  }
+  if {![dict size $changed]} break
+  estimate_parasitics -placement
+}
+
+set pad_buffers [expr {[tcl::mathop::+ 0 {*}[lmap name [dict keys $pads] { llength [dict get $pads $name] }]]}]
+puts "pads: $chain_stages in group chains, $pad_buffers on single loads"
+
+# LOADS AT SS AND FF
+foreach corner {ss ff} {
+  lassign [measure $corner] mean arrivals
+  puts [format "%s: register mean %.1f ps" $corner $mean]
+  dict for {name item} $arrivals {
+    lassign $item arrival offset
+    puts [format "  %-60s %-9s %2d pads  pin %6.1f  %+6.1f  = %6.1f  (%+.1f)" $name [lindex [dict get $loads $name] 1] \
+      [llength [dict get $pads $name]] $arrival $offset [expr {$arrival + $offset}] [expr {$arrival + $offset - $mean}]]
+  }
+}
+puts "trunk done after [expr {[clock seconds] - $start}] s"
+
+detailed_placement
+estimate_parasitics -placement
+
+# TREE DOMAINS
+# A clock net's domain is the net above its chain of tree buffers: the port
+# net, or the output of a clock gate. A sink may move only within its domain.
+proc domain_of {net} {
+  global domains
+  set name [$net getName]
+  if {[info exists domains($name)]} { return $domains($name) }
+  set root $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set root [domain_of [[$inst findITerm A] getNet]]
+    }
+  }
+  set domains($name) $root
+  return $root
+}
+
+# Register clock pins by net at SS, with the mean over all of them.
+proc leaf_arrivals {clock} {
+  set ::clock_tree_built 1
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [[$iterm getNet] getName] [list $iterm [expr {[dict get $corners ss] * 1e12}]]
+  }
+  return $leaves
+}
+
+proc mean_of {leaves} {
+  set sum 0.0
+  set count 0
+  dict for {net sinks} $leaves {
+    foreach sink $sinks {
+      set sum [expr {$sum + [lindex $sink 1]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# PORT REGISTERS
+# The port budgets need the port registers within 30 ps of the register
+# mean. A port register more than 20 ps off moves, as above, to the nearest
+# good leaf of its own domain, here up to 40 um away and four to a leaf. A
+# round that widens the port registers' offset is undone.
+proc port_register_names {} {
+  set data_inputs [get_ports -quiet [all_inputs -no_clocks] -filter "name !~ scan_*"]
+  set data_outputs [get_ports -quiet [all_outputs] -filter "name !~ scan_*"]
+  set names {}
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+      [get_fanin -to $data_outputs -startpoints_only -flat]] {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    dict set names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+  }
+  return $names
+}
+# A register that the builder left on a branch net, among tree buffers,
+# sees that net's slew wherever it stands, so it moves to a leaf as well.
+proc on_branch {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [string match clkbuf* [[$load getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+set port_registers [port_register_names]
+for {set round 0} {$round < 3} {incr round} {
+  set offset [dict get [register_arrival core_clk ss] port_offset]
+  set leaves [leaf_arrivals core_clk]
+  set mean [mean_of $leaves]
+  set good {}
+  dict for {name sinks} $leaves {
+    set times [lmap sink $sinks { lindex $sink 1 }]
+    if {[tcl::mathfunc::max {*}$times] - $mean > 12 || $mean - [tcl::mathfunc::min {*}$times] > 12} continue
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend good [list [domain_of $net] $net {*}[[$iterm getInst] getLocation]] }
+    }
+  }
+  set moves {}
+  set taken {}
+  dict for {name sinks} $leaves {
+    foreach sink $sinks {
+      lassign $sink iterm time
+      set port_register [dict exists $port_registers [[$iterm getInst] getName]]
+      if {!([on_branch [$iterm getNet]] || ($port_register && abs($time - $mean) > 20))} continue
+      set domain [domain_of [$iterm getNet]]
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach leaf $good {
+        lassign $leaf leaf_domain net leaf_x leaf_y
+        if {$leaf_domain ne $domain || $net eq [$iterm getNet]} continue
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance > 40000} continue
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+      }
+      if {$best eq ""} continue
+      set net [lindex $best 1]
+      dict incr taken [$net getName]
+      lappend moves [list $iterm [$iterm getNet]]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  if {![llength $moves]} break
+  estimate_parasitics -placement
+  set after [dict get [register_arrival core_clk ss] port_offset]
+  if {$after > $offset} {
+    foreach move $moves {
+      lassign $move iterm net
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "port round %d: %d moves undone, port offset %.1f ps would be %.1f" $round [llength $moves] $offset $after]
+    break
+  }
+  puts [format "port round %d: %d port registers moved, port offset %.1f ps to %.1f" $round [llength $moves] $offset $after]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach corner {ss ff} {
+  set tree [register_arrival core_clk $corner]
+  puts [format "tree at %s: mean %.1f, %.1f to %.1f, port registers within %.1f of the mean (%s)" [string toupper $corner] \
+    [dict get $tree mean] [dict get $tree min] [dict get $tree max] [dict get $tree port_offset] [dict get $tree port_worst]]
+  foreach item [concat $partitions $srams] {
+    lassign $item iterm lead_ss lead_ff
+    set lead [expr {$corner eq "ss" ? $lead_ss : $lead_ff}]
+    puts [format "  %s/%s at %.1f ps, %+.1f against the mean less %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [arrival_at $iterm $corner] [expr {[arrival_at $iterm $corner] + $lead - [dict get $tree mean]}] $lead]
+  }
+}
+puts "tree done after [expr {[clock seconds] - $start}] s"
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the mean register arrival, which the
+# constraints find only once the tree is built.
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# CLOCK GATE ENABLES
+# Placement timed the clock gates with ideal clocks, but a built tree
+# reaches a gate ahead of its registers by the depth of the tree below it.
+# Where an enable now misses setup, the enable's last logic cell may stand
+# far off on the way from one of its sources, so that a signal from another
+# source runs there and back. That cell moves next to its gate, the
+# repeaters between them and on the cell's own inputs come out, and repair
+# buffers the new wires.
+proc enable_source {iterm} {
+  set repeaters {}
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set loads 0
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    if {$loads != 1} { return [list $inst $repeaters] }
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [list $inst $repeaters] }
+    lappend repeaters $inst
+    set iterm [$inst findITerm A]
+  }
+}
+set moved_cells 0
+set removed_repeaters {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm ENA]
+  set pin [get_pins -quiet [$inst getName]/ENA]
+  if {$pin eq ""} continue
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= 0} continue
+  lassign [enable_source $enable] cell repeaters
+  if {$cell eq "" || [$cell isFixed] || [[$cell getMaster] isBlock]} continue
+  if {[$cell getFirstOutput] eq "NULL"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$cell getLocation] x y
+  set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+  if {$distance < 20000} continue
+  puts [format "gate enable %s: %.1f ps, %s %.0f um off with %d repeaters" [$inst getName] $slack [$cell getName] \
+    [expr {$distance / 1000.0}] [llength $repeaters]]
+  $cell setLocation $gate_x $gate_y
+  $cell setPlacementStatus PLACED
+  incr moved_cells
+  foreach input [$cell getITerms] {
+    if {![$input isInputSignal]} continue
+    lappend repeaters {*}[lindex [enable_source $input] 1]
+  }
+  lappend removed_repeaters {*}[lmap repeater $repeaters { $repeater getName }]
+}
+# An empty list would have remove_buffers take every buffer out.
+if {[llength $removed_repeaters]} {
+  remove_buffers {*}$removed_repeaters
+}
+puts "gate enables: $moved_cells cells moved to their gates, [llength $removed_repeaters] repeaters removed"
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup at SS with margin for routing, hold at both corners with the
+# partition's margin, since the partitions are timed here by their views.
+# Hold at SS delays the input ports most: their launch is a reference
+# register's arrival, late by 5% for setup and early by 5% for hold with no
+# common path to credit, and the hold buffers leave input paths short of
+# setup (context_engine_cts_1: -59 ps at trap_sgpr_count[5], with 49 ps of
+# hold slack left at FF). A last setup pass speeds up their logic and keeps
+# the hold buffers.
+repair_design
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner ss > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner ff > $reports/cts_hold.rpt
+stage_summary cts core_clk
+
+# IDLE BUFFERS OUT
+# Only now, since the timer of this session fails on an instance removed
+# under it.
+foreach buffer $idle {
+  odb::dbInst_destroy $buffer
+}
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "cts done after [expr {[clock seconds] - $start}] s"
+
+write_db $build/cts.odb

@@ -1,0 +1,154 @@
+source flow/common/corners.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/common/stage_report.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+source flow/common/layer_adjust.tcl
+
+# MACRO PIN TRACKS
+# A macro flipped north to south puts its pins off the kit's tracks when its
+# height is a whole number of pitches and its pins sit off the middle of one:
+# the staging SRAMs' M4 pins lay half a pitch between tracks, and detailed
+# routing found no path to them. A layer whose macro pins all lie the same
+# distance off its tracks has its tracks moved by that distance. The block
+# must have no port on such a layer.
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  if {$horizontal} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set residues {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set on_layer 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $layer} { set on_layer 1 }
+        }
+      }
+      if {!$on_layer} continue
+      lassign [$iterm getAvgXY] found x y
+      dict incr residues [expr {(($horizontal ? $y : $x) - $origin) % $step}]
+    }
+  }
+  if {[dict size $residues] != 1 || [lindex [dict keys $residues] 0] == 0} continue
+  foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] eq $layer} { error "[$layer getName] tracks can't move: port [$port getName] is on it" }
+      }
+    }
+  }
+  set shift [lindex [dict keys $residues] 0]
+  set patterns_x {}
+  set patterns_y {}
+  for {set i 0} {$i < [$grid getNumGridPatternsX]} {incr i} { lappend patterns_x [$grid getGridPatternX $i] }
+  for {set i 0} {$i < [$grid getNumGridPatternsY]} {incr i} { lappend patterns_y [$grid getGridPatternY $i] }
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  foreach pattern $patterns_x {
+    lassign $pattern start count pitch
+    if {!$horizontal} { set start [expr {$start + $shift}]; incr count -1 }
+    $grid addGridPatternX $start $count $pitch
+  }
+  foreach pattern $patterns_y {
+    lassign $pattern start count pitch
+    if {$horizontal} { set start [expr {$start + $shift}]; incr count -1 }
+    $grid addGridPatternY $start $count $pitch
+  }
+  puts "[$layer getName] tracks moved by [expr {$shift / 1000.0}] um onto [dict get $residues $shift] macro pins"
+}
+
+# GLOBAL ROUTE
+proc route_overflow {log} {
+  set overflow 0
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $line -> total]} { set overflow $total }
+  }
+  close $file
+  return $overflow
+}
+pin_access
+tee -file $reports/route_groute.rpt {global_route -congestion_iterations 50 \
+  -congestion_report_file $reports/route_congestion.rpt -verbose}
+set overflow [route_overflow $reports/route_groute.rpt]
+
+# REPAIR ON GLOBAL ROUTES
+# Extraction of the first routed partition found 111 pins over the slew
+# limit and hold 7.6 ps worse than its global routes showed, so this repair
+# keeps a margin for both.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+# Setup repair keeps its repeaters here: removed ones leave wires of 350 um
+# and more once legalization has moved the rest. Hold buffers on the input
+# ports cost them setup, so a last setup pass follows hold repair.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+repair_timing -hold -hold_margin 14 -max_utilization 70 -max_buffer_percent 40
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+tee -file $reports/route_groute_incremental.rpt {global_route -end_incremental -verbose}
+set overflow [expr {max($overflow, [route_overflow $reports/route_groute_incremental.rpt])}]
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner ss > $reports/route_groute_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner ff > $reports/route_groute_hold.rpt
+stage_summary route_groute core_clk
+set file [open $reports/route_groute_summary.txt a]
+puts $file "overflow $overflow"
+close $file
+
+# Detailed routing starts only from a global route without overflow and with
+# timing nearly met. The input ports launch at a reference register's
+# arrival with 5% derates and no common path, so setup and hold leave them
+# a narrow window at the top, and up to 80 ps of setup is left to the ECO
+# stage on the extracted routing.
+set setup [sta::worst_slack -max -corner ss]
+set hold [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
+if {$overflow > 0 || $setup < -80 || $hold < -20} {
+  error [format "global route not fit for detailed routing: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
+}
+
+# ANTENNAS
+repair_antennas -iterations 5
+
+# DETAILED ROUTE
+set drc_report $reports/route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 3 && [check_antennas -report_file $reports/route_antennas.rpt]} {incr round} {
+  repair_antennas -iterations 5
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+
+# ROUTED CHECKPOINT
+# Kept before fill, so that a later step that fails costs no routing.
+write_db $build/routed.odb
+
+set file [open $reports/route_summary.txt w]
+puts $file [read [open $reports/route_groute_summary.txt]]
+puts $file "drc_violations $violations"
+puts $file "antenna_violations [check_antennas]"
+close $file
