@@ -14,13 +14,19 @@ proc setting {name {default ""}} {
 
 # BLOCK PINS BY BIT
 # write_verilog connects a block master's bus pins as buses, while the block's
-# own netlist has one port per bit. The top's copy names each bit instead.
-proc bit_connections {body} {
+# own netlist may have one port per bit. The top's copy then names each bit.
+# Ports that the block's netlist declares as vectors stay whole.
+proc bit_connections {body buses} {
   set result ""
   set start 0
   while {[regexp -start $start -indices {\.(\w+)\(\{([^\}]*)\}\)} $body all pin nets]} {
     append result [string range $body $start [expr {[lindex $all 0] - 1}]]
     set name [string range $body {*}$pin]
+    if {$name in $buses} {
+      append result [string range $body {*}$all]
+      set start [expr {[lindex $all 1] + 1}]
+      continue
+    }
     set bits [split [string range $body {*}$nets] ","]
     set index [llength $bits]
     set pieces {}
@@ -34,7 +40,7 @@ proc bit_connections {body} {
   return [append result [string range $body $start end]]
 }
 
-proc split_block_pins {path masters build} {
+proc split_block_pins {path masters buses build} {
   set file [open $path]
   set text [read $file]
   close $file
@@ -45,7 +51,7 @@ proc split_block_pins {path masters build} {
     while {[regexp -start $start -indices -line "^\\s*$master\\s+\\S+\\s*\\(" $text head]} {
       set end [string first ");" $text [lindex $head 1]]
       append result [string range $text $start [lindex $head 1]]
-      append result [bit_connections [string range $text [expr {[lindex $head 1] + 1}] [expr {$end - 1}]]]
+      append result [bit_connections [string range $text [expr {[lindex $head 1] + 1}] [expr {$end - 1}]] $buses]
       set start $end
       incr changed
     }
@@ -60,19 +66,27 @@ proc split_block_pins {path masters build} {
 }
 
 # The top's SPEF names a block pin as a bus bit (u_slice0:scan_in[0]). The
-# copy escapes the brackets, as the block's netlist and SPEF name its ports.
-proc escape_block_pins {path instances build} {
+# copy escapes the brackets where the block's netlist has one port per bit.
+proc escape_block_pins {path instances buses build} {
   set file [open $path]
   set text [read $file]
   close $file
   set names [join [lmap name $instances {regsub -all {[][\\.*+?(){}|^$]} $name {\\&}}] |]
-  set count [regsub -all "(^|\\s)($names):(\\w+)\\\[(\\d+)\\\]" $text {\1\2:\3\\[\4\\]} text]
+  set vectors [expr {[llength $buses] ? "(?!(?:[join $buses |])\\\[)" : ""}]
+  set count [regsub -all "(^|\\s)($names):${vectors}(\\w+)\\\[(\\d+)\\\]" $text {\1\2:\3\\[\4\\]} text]
   if {!$count} { return $path }
   set copy [file join $build [file rootname [file tail $path]].bits.spef]
   set file [open $copy w]
   puts -nonewline $file $text
   close $file
   return $copy
+}
+
+proc vector_ports {path} {
+  set file [open $path]
+  set names [regexp -all -inline -line {^\s*(?:input|output|inout)\s*\[\d+:\d+\]\s*(\w+)\s*;} [read $file]]
+  close $file
+  return [lmap {match name} $names {set name}]
 }
 
 proc module_names {path} {
@@ -118,10 +132,12 @@ if {[catch {
 
   # NETLISTS
   set block_masters {}
+  set block_buses {}
   foreach path [lrange $netlists 1 end] {
     lappend block_masters {*}[module_names $path]
+    lappend block_buses {*}[vector_ports $path]
   }
-  set sources [list [split_block_pins [lindex $netlists 0] $block_masters $build]]
+  set sources [list [split_block_pins [lindex $netlists 0] $block_masters $block_buses $build]]
   lappend sources {*}[lrange $netlists 1 end]
   foreach path $sources { read_verilog $path }
   link_design $top
@@ -163,7 +179,7 @@ if {[catch {
       if {![file exists $path]} { error "missing $path" }
       if {$module eq $top} {
         set scopes [list ""]
-        set path [escape_block_pins $path [lmap block $blocks {get_full_name $block}] $build]
+        set path [escape_block_pins $path [lmap block $blocks {get_full_name $block}] $block_buses $build]
       } else {
         set scopes [lmap block $blocks {
           if {[get_property $block ref_name] ne $module} continue
@@ -171,14 +187,23 @@ if {[catch {
         }]
         if {![llength $scopes]} { error "no instance of $module for $path" }
       }
+      # sta drops a SPEF line that names no pin or net of the design with a
+      # warning only, so each such line fails the check.
+      set dropped {}
       foreach scope $scopes {
         foreach corner {ss ff} {
+          sta::redirect_string_begin
           if {$scope eq ""} {
             read_spef -corner $corner $path
           } else {
             read_spef -corner $corner -path $scope $path
           }
+          lappend dropped {*}[regexp -all -inline -line {^Warning.*$} [sta::redirect_string_end]]
         }
+      }
+      set dropped [lsort -unique $dropped]
+      if {[llength $dropped]} {
+        fail "[llength $dropped] lines of $path were not applied, for example [lindex $dropped 0]"
       }
       lappend notes "parasitics of $module ($parasitics): $path, read onto [expr {$scopes eq [list ""] ? $top : [join $scopes {, }]}]"
     }
@@ -200,9 +225,12 @@ if {[catch {
 
   # SELF-TEST
   # Every cell of one partition instance made four times slower must give a
-  # negative setup slack across its boundary.
+  # negative setup slack across its boundary, and a worse one than before,
+  # since the intact design may already miss.
   set self_test [expr {[info exists ::env(FLAT_SELF_TEST)] && $::env(FLAT_SELF_TEST) eq "1"}]
   if {$self_test} {
+    set intact_paths [find_timing_paths -path_delay max -corner ss -through $boundary]
+    set intact_setup [expr {[llength $intact_paths] ? [get_property [lindex $intact_paths 0] slack] : ""}]
     set slowed [get_full_name [lindex $blocks 1]]
     set_timing_derate -late 4.0 -cell_delay [get_cells $slowed/*]
     lappend notes "self-test: every cell of $slowed has a late derate of 4.0"
@@ -266,11 +294,11 @@ if {[info exists boundary_paths]} {
 puts "  reports in $build"
 if {$self_test} {
   set boundary_setup [dict get $figures setup_boundary_wns_ss]
-  if {$boundary_setup ne "" && $boundary_setup < 0 && [llength $failures]} {
-    puts "SELF-TEST PASS: the slowed partition failed with [figure $boundary_setup] ps across its boundary"
+  if {$boundary_setup ne "" && $boundary_setup < 0 && ($intact_setup eq "" || $boundary_setup < $intact_setup) && [llength $failures]} {
+    puts "SELF-TEST PASS: the slowed partition failed with [figure $boundary_setup] ps across its boundary, [figure $intact_setup] ps before"
     exit 0
   }
-  puts "SELF-TEST FAIL: the slowed partition gave [figure $boundary_setup] ps across its boundary"
+  puts "SELF-TEST FAIL: the slowed partition gave [figure $boundary_setup] ps across its boundary, [figure $intact_setup] ps before"
   exit 1
 }
 if {[llength $failures]} {

@@ -2,6 +2,17 @@ source flow/common/load.tcl
 read_db $::env(VIEW_ODB)
 source flow/common/constraints.tcl
 
+# NET NAMES
+# Port buffering can leave a port's old name on an inner net, which
+# write_verilog would join to the port, and sta reads the SPEF nodes of a net
+# named as an instance as that instance's pins. Such nets are renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {($port ne "NULL" && [$port getNet] ne $net) || [$block findInst $name] ne "NULL"} { $net rename ${name}_inner }
+}
+
 set out $::env(VIEW_OUT)
 file mkdir [file dirname $out]
 write_verilog $out.v

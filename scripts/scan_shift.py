@@ -44,13 +44,21 @@ def flow_home():
 
 
 # NETLIST FROM THE DATABASE
+# Port buffering can leave a port's old net name on an inner net, which
+# write_verilog would write as the port bit itself. Such nets are renamed first.
 def write_netlist(odb, path):
     if not odb.is_file():
         raise CheckError(f"missing {odb}")
     path.parent.mkdir(parents=True, exist_ok=True)
     path.unlink(missing_ok=True)
     script = path.with_suffix(".tcl")
-    script.write_text(f"read_db {{{odb.resolve()}}}\nwrite_verilog {{{path.resolve()}}}\n")
+    script.write_text(f"read_db {{{odb.resolve()}}}\n"
+                      "set block [ord::get_db_block]\n"
+                      "foreach net [$block getNets] {\n"
+                      "  set port [$block findBTerm [$net getName]]\n"
+                      "  if {$port ne \"NULL\" && [$port getNet] ne $net} { $net rename [$net getName]_inner }\n"
+                      "}\n"
+                      f"write_verilog {{{path.resolve()}}}\n")
     command = [tool("openroad"), "-no_init", "-exit", str(script)]
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=OPENROAD_TIMEOUT_S)
@@ -501,7 +509,7 @@ def simulation_netlist(path, build):
 # netlist has one port per bit, gets a wrapper with bus ports.
 def bus_wrapper(block, used_pins, build):
     ports = dict(block.ports)
-    if all(pin in ports for pin in used_pins):
+    if all(pin in ports or pin in block.port_widths for pin in used_pins):
         return None
     buses = {}
     for bit, direction in block.ports:
