@@ -169,3 +169,36 @@ stage time, eight threads              27 min           29 min
 
 Most of the hold buffers sit on input ports and partition pins, where the
 5% derates of a 640 ps insertion apply without a common path.
+
+Project checks on the tree database
+-----------------------------------
+
+The top's own checks ran for the first time on the database of run 1,
+with placement estimates for the top and the routed partition of
+simd_slice_route_6 (``make checks`` targets with ``TOP_DB`` set to that
+database). They first showed faults in the scripts that the partition
+never met: 17 inner nets that keep the name of a ``scan_out`` port, about
+1,100 nets named as instances, and partition buses split by bit. With those
+fixed, the checks gave:
+
+==================  =======  ====================================================
+check               verdict  figures
+==================  =======  ====================================================
+scan shift          pass     17 chains, 29,157 flops, none off a chain
+figures             pass     SLVT 2.21% of 73,610 cells, channels 4.67 to 5.18 um
+clock boundary      pass     partition pins -0.8 to -5.9 ps off the top's mean
+flat timing, func   fail     setup -14.0 ps, hold -49.9 ps (SS), -36.4 ps (FF)
+flat timing, shift  fail     hold -24.2 ps (SS), -21.8 ps (FF)
+==================  =======  ====================================================
+
+The worst setup path across the boundary runs from ``rf0_rd_data[429]``
+into the partition's read data register. Flat timing also lists the
+partitions' ``done_wave`` outputs as open, because the top tracks
+completion in the trap control and leaves them unconnected. These figures
+are from an unrouted top. The routed top has not been checked.
+
+The partition's view puts its insertion at 165.3 ps (min 102.2, max 228.5
+at SS), while the partition's own check measured a register mean of
+255.2 ps on the same routed database. The top balances to the view. Why
+the two differ by 90 ps has not been found. Flat timing across the boundary
+shows no offset of that size.

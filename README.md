@@ -37,7 +37,7 @@ figures.
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles | `make model`, bench assertion |
 | partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage (about 4,900 hold buffers) | simd_slice_route_6 |
-| top's own cells | about 17,000 | 37,422 logic cells, 12,864 flops (2.2 times the plan) | `scripts/size_check.py` |
+| top's own cells | about 17,000 | 37,562 logic cells, 12,865 flops (2.2 times the plan), measured by CI on the RTL of context_engine_place_21 | `scripts/size_check.py` |
 | partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
 | SLVT share | at most 32% of cells | 5.36% (partition, routed), 2.0% (top, placed) | simd_slice_route_6, context_engine_place_21 |
 | static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW; top not run | simd_slice_route_6 |
@@ -67,7 +67,7 @@ Known misses:
 - The top has no clock tree. The partition's tree stage, run on the top
   by hand, spread the top's registers over 437 ps and left hold 477 ps
   short, so the top needs a tree stage of its own.
-- The top's own logic is 37,422 cells and 12,864 flops against the planned
+- The top's own logic is 37,562 cells and 12,865 flops against the planned
   17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
   (doc/design_review.rst, items 13 to 21).
 - The partition's clock insertion is 255.2 ps against the 150 ps target.
