@@ -199,6 +199,88 @@ are from an unrouted top. The routed top has not been checked.
 
 The partition's view puts its insertion at 165.3 ps (min 102.2, max 228.5
 at SS), while the partition's own check measured a register mean of
-255.2 ps on the same routed database. The top balances to the view. Why
-the two differ by 90 ps has not been found. Flat timing across the boundary
-shows no offset of that size.
+255.2 ps on the same routed database, and ``signoff`` measured 243.6 ps at
+SS and 142.5 ps at FF. The top balances to the midpoint of the view, so the
+partition's registers come about 78 ps (SS) and 34 ps (FF) after the top's
+mean. Flat timing across the boundary on this database shows no offset of
+that size, and why the view's clock tree paths sit so low has not been
+found.
+
+First top route (context_engine_route_1)
+========================================
+
+``make top-route`` ran on eight threads from the tree of run
+context_engine_cts_2. The route stage starts with a global route of up to
+50 congestion passes, without leaving overflow. At placement, run 21 needed
+all of its ten passes to reach no overflow. After the tree, which added
+2,827 clock buffers and 14,420 hold buffers (73,849 cells against 56,475),
+each pass took three to five minutes and the router was still removing
+overflow at pass 42 after three hours, when this pass was landed. The
+stage had not reached detailed routing, so the top has no routed database,
+GDS or sign-off run yet.
+
+A global route of the same database by hand, with three passes and
+overflow allowed, shows where the router struggles. It left 1,291
+overflowing tracks, 718 of them in the band between x = 500 and 550 um,
+under the memory channel's pins, and 336 in the strip west of the first
+partition, where the trap, state and SGPR pins come in::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2294122        879788           38.35%             2 /  1 / 177
+    M4             3118046       1396355           44.78%             4 /  1 / 282
+    Total         16687664       4167421           24.97%            11 / 14 / 1291
+
+Where the hold buffers stand
+----------------------------
+
+We counted the hold buffers of run 2 by where they stand and what they
+join. 6,067 sit on input ports, 7,087 between the top's own registers and
+1,266 in front of partition pins. 5,629 stand in the band between x = 500
+and 600 um, under the pins of the memory channel (``mem_rsp_data`` from
+x = 502 to 556 um, ``mem_wr_data`` from 479 to 594 um).
+
+The input paths are over-repaired. On ``mem_rsp_data[51]`` hold repair put
+a chain of eight BUFx2 (RVT) in front of ``spare_data[51]``, with the first
+four shared with ``beat_data[51]``::
+
+    mem_rsp_data[51] -> spare_data[51]   hold slack +150.6 ps at SS, +48.4 ps at FF
+    mem_rsp_data[51] -> beat_data[51]    hold slack +202.0 ps at SS
+    mem_rsp_data[51] -> beat_data[51]    setup slack -55.6 ps at SS
+
+About five of the eight buffers would meet hold at both corners. The
+requirement itself is large because the reference register's early arrival
+and the capturing register's late arrival differ by 62 ps at FF (388.8
+against 451.2 ps), 42 ps of it from the 5% derates on the insertion.
+
+Hold buffer trim
+----------------
+
+The tree stage now walks every chain of hold buffers from its source and
+takes a buffer out when the worst hold slack through its output, less the
+18 ps counted for each buffer taken out above it and for its own, keeps
+10 ps. Hold is then repaired again. Run by hand on the database of run 2
+(the stage of commit cbe7d71), it gave:
+
+================================  ==========  ==========
+figure                            before      after
+================================  ==========  ==========
+hold buffers                      14,420      13,430
+taken out, then added back        --          1,234, 244
+setup WNS at SS                   -67.7 ps    -18.6 ps
+hold WNS at SS                    +13.6 ps    +13.6 ps
+hold WNS at FF                    -0.7 ps     +0.9 ps
+================================  ==========  ==========
+
+These figures come from a session that estimated parasitics once more
+after detailed placement, so they differ from the stage's own report. The
+stage has not yet been run with the trim, and the route above was started
+from run 2 without it.
+
+Next steps
+----------
+
+- Run the tree stage with the trim and judge it at global route.
+- Balance the partition pins to the partition's measured mean arrival
+  instead of the midpoint of its view's clock tree paths.
+- Cut the top's insertion (640 ps at SS), which sets the derate share of
+  every hold requirement on ports and between branches.

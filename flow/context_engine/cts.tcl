@@ -727,6 +727,48 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
+
+# HOLD BUFFER TRIM
+# Hold repair leaves chains longer than hold needs on the input ports
+# (eight BUFx2 where about five meet both corners), and they cost setup.
+# Each chain is walked from its source, and a buffer comes out when the
+# worst hold slack through its output, less the delay already taken out
+# above it and its own 18 ps, keeps 10 ps. Hold is repaired again after.
+estimate_parasitics -placement
+set holds {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { dict set holds [$inst getName] $inst }
+}
+set children {}
+set queue {}
+dict for {name inst} $holds {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $holds [[$driver getInst] getName]]} {
+    dict lappend children [[$driver getInst] getName] $name
+  } else {
+    lappend queue [list $name 0.0]
+  }
+}
+set trimmed {}
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item name taken
+  set slack [get_property [get_pins $name/Y] slack_min]
+  if {[string is double -strict $slack] && $slack - $taken - 18.0 >= 10.0} {
+    lappend trimmed $name
+    set taken [expr {$taken + 18.0}]
+  }
+  if {[dict exists $children $name]} {
+    foreach child [dict get $children $name] { lappend queue [list $child $taken] }
+  }
+}
+puts "hold buffer trim: [llength $trimmed] of [dict size $holds] taken out"
+if {[llength $trimmed]} {
+  remove_buffers {*}$trimmed
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
+
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 detailed_placement
 optimize_mirroring

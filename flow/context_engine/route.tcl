@@ -143,6 +143,18 @@ if {[file exists $drc_report]} {
   close $file
 }
 
+# NET NAMES
+# Port buffering leaves a port's old name on an inner net, which a netlist
+# writer joins to the port, and a net named as an instance reads in SPEF as
+# that instance's pins. Such nets are renamed.
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {($port ne "NULL" && [$port getNet] ne $net) || [$block findInst $name] ne "NULL"} {
+    $net rename ${name}_inner
+  }
+}
+
 # ROUTED CHECKPOINT
 # Kept before fill, so that a later step that fails costs no routing.
 write_db $build/routed.odb

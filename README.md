@@ -29,11 +29,13 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | WNS +0.2 ps, TNS 0, hold +11.8 ps after detailed placement, ideal clocks, on the placed views of the partition of simd_slice_route_6; no clock tree yet | context_engine_place_21, runs/context_engine_place.rst |
+| core clock, top | as above | after the top's own clock tree: setup -59.4 ps (input ports into the trap skid and the restore distributor), hold +13.6 ps at SS and -9.1 ps at FF, with placement estimates; not routed | context_engine_cts_2, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | as above | global route overflow 0 with the route stage's layer adjustments (90 um band); not detail-routed | context_engine_place_21 |
+| routing, top | as above | global route overflow 0 at placement (context_engine_place_21); after the clock tree and 14,420 hold buffers the global route did not converge in this pass; not detail-routed | context_engine_route_1, runs/context_engine_backend.rst |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 255.2 ps, port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
+| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | register mean 639.3 ps at SS (spread 67.3 ps), port registers within 19.7 ps (SS) and 23.8 ps (FF), partition pins 0.8 to 5.9 ps off target, with placement estimates | context_engine_cts_2, `make check-clock-top` on context_engine_cts_1 |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
+| code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (986 of 991) and 99.5% of branches (399 of 401); partition 100% of both (305 lines, 125 branches) | `make ci` on commit bbbbb54 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles | `make model`, bench assertion |
 | partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage (about 4,900 hold buffers) | simd_slice_route_6 |
@@ -53,20 +55,34 @@ passes all twelve runs at both levels, with coverage and mutants, and a
 partition bench of its own.
 
 The partition is routed clean, repaired by the ECO stage and signed off:
-`signoff run` gave SIGNOFF PASS with 27 checks passed (simd_slice_route_6,
-runs/simd_slice_route.rst). The project's checks on it pass for scan shift
+`signoff run` gave SIGNOFF PASS (simd_slice_route_6, runs/simd_slice_route.rst,
+28 checks in its latest run). The project's checks on it pass for scan shift
 and utilization, and fail for the clock insertion (255.2 ps against 150 ps).
-The top is placed on its 90 um band with setup met and no global route
-overflow (context_engine_place_21), but has no clock tree, routing, GDS or
-sign-off yet: a trial of the partition's tree stage at the top spread the
-registers over 437 ps (runs/context_engine_backend.rst). RTL freeze is not
-declared. Open items with their figures stand in `signoff/pending`.
+
+The top has its own clock tree stage (context_engine_cts_2). Its registers
+arrive within 67 ps of each other at SS and each partition's clock pin
+arrives early by the partition's insertion. The top's own checks pass for scan shift, figures
+and clock boundary on the database of its first run, which has the same
+tree, and flat timing fails there.
+Its first route did not finish its global route in this pass, so the top has
+no routed database, GDS or sign-off yet. The cause, traced in
+runs/context_engine_backend.rst, is the 14,420 hold buffers that the tree
+calls for, 6,067 of them on input ports and 7,087 between the top's own
+registers. Open items with their figures stand
+in `signoff/pending`.
 
 Known misses:
 
-- The top has no clock tree. The partition's tree stage, run on the top
-  by hand, spread the top's registers over 437 ps and left hold 477 ps
-  short, so the top needs a tree stage of its own.
+- The top is not routed. After its clock tree the input ports need about
+  90 ps of hold at FF, because their launch is a reference register's
+  arrival with 5% derates on a 640 ps insertion and no common path. Hold
+  repair put 14,420 buffers in, 5,629 of them in the 100 um of the band
+  under the memory channel's pins, and the global route did not converge.
+- The top balances each partition's clock pin to the insertion in the
+  partition's timing view (165.3 ps at SS), which is 78 ps below the
+  partition's mean arrival as sign-off measures it (243.6 ps). The
+  project's clock boundary check reads the same view, so its pass on the
+  tree database does not show a true balance.
 - The top's own logic is 37,562 cells and 12,865 flops against the planned
   17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
   (doc/design_review.rst, items 13 to 21).
@@ -78,6 +94,21 @@ Known misses:
 - A restore is slower at long memory latency with one bank of credits:
   about 2,841 cycles for 128 VGPRs at a read latency of 200 cycles, against
   1,617 with two banks (doc/specification.rst, Restore time).
+
+## RTL freeze
+
+The RTL is frozen at commit 7d8744d, the RTL of context_engine_place_21
+and context_engine_cts_2. The partition's RTL has not changed since
+simd_slice_route_6 was built from it. A later RTL change needs a reason
+from a report, a review or a failing test, and its commit names it. This
+pass leaves two candidates, neither made yet:
+
+- The input ports into the trap skid and the restore distributor pass a
+  multiplexer before their first register, and their setup and hold leave
+  almost no window at the top (runs/context_engine_backend.rst).
+- Each partition's `done_wave` output drives nothing at the top, which
+  tracks completion in the trap control, and flat timing lists the four
+  pins of each partition as open.
 
 ## Tools
 
@@ -102,4 +133,4 @@ it (`$FLOW_HOME/platforms/asap7`).
 `THREADS` sets the thread count of every run (8 by default); results repeat
 exactly at a fixed count. The partition of simd_slice_route_6 took 67
 minutes in its route stage on eight threads and 56 minutes in its ECO stage
-on six. `signoff run` on it took 18 minutes on six threads.
+on six. `signoff run` on it took 18 minutes on six threads and 32 minutes on four. The top's tree stage took 29 minutes on eight threads.
