@@ -214,10 +214,17 @@ context_engine_cts_2. The route stage starts with a global route of up to
 50 congestion passes, without leaving overflow. At placement, run 21 needed
 all of its ten passes to reach no overflow. After the tree, which added
 2,827 clock buffers and 14,420 hold buffers (73,849 cells against 56,475),
-each pass took three to five minutes and the router was still removing
-overflow at pass 42 after three hours, when this pass was landed. The
-stage had not reached detailed routing, so the top has no routed database,
-GDS or sign-off run yet.
+each pass took three to five minutes. Overflow remained after 49 passes,
+and the router then dropped the non-default rule of one clock net and began
+another 50 passes::
+
+    [INFO GRT-0102] Start extra iteration 49/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_state_collector.u_state_write_skid.out_clk
+    [INFO GRT-0102] Start extra iteration 1/50
+
+We stopped the run there, after four hours. The stage had not reached
+detailed routing, so the top has no routed database, GDS or sign-off run
+yet.
 
 A global route of the same database by hand, with three passes and
 overflow allowed, shows where the router struggles. It left 1,291

@@ -32,4 +32,4 @@ context_engine_place_20,context_engine,detailed placement and global route (west
 context_engine_place_21,context_engine,detailed placement and global route (long wires repaired after setup repair),0.2,0,11.8,0,not run,9634
 context_engine_cts_1,context_engine,clock tree (own stage),-127.1,-1760,-9.1,not run,not run,11225
 context_engine_cts_2,context_engine,clock tree (clock gate enables moved to their gates),-59.4,-1263,-9.1,not run,not run,11224
-context_engine_route_1,context_engine,global route (not finished when recorded),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+context_engine_route_1,context_engine,global route (overflow left after 49 passes; stopped after four hours),not recorded,not recorded,not recorded,not recorded,not run,not recorded

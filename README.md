@@ -31,7 +31,7 @@ figures.
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
 | core clock, top | as above | after the top's own clock tree: setup -59.4 ps (input ports into the trap skid and the restore distributor), hold +13.6 ps at SS and -9.1 ps at FF, with placement estimates; not routed | context_engine_cts_2, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | as above | global route overflow 0 at placement (context_engine_place_21); after the clock tree and 14,420 hold buffers the global route did not converge in this pass; not detail-routed | context_engine_route_1, runs/context_engine_backend.rst |
+| routing, top | as above | global route overflow 0 at placement (context_engine_place_21); after the clock tree and 14,420 hold buffers the global route left overflow after 49 passes (stopped after four hours); not detail-routed | context_engine_route_1, runs/context_engine_backend.rst |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 255.2 ps, port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
 | top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | register mean 639.3 ps at SS (spread 67.3 ps), port registers within 19.7 ps (SS) and 23.8 ps (FF), partition pins 0.8 to 5.9 ps off the target that the partition's view gives, which lies 78 ps below its measured insertion (see the known misses), with placement estimates | context_engine_cts_2, `make check-clock-top` on context_engine_cts_1 |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
