@@ -37,11 +37,17 @@ check-figures-self-test:
 	env $(TOP_SCRIPT_ENV) FIGURES_ODB=$(TOP_DB) FIGURES_SELF_TEST=1 $(OPENROAD) scripts/level_figures.tcl
 
 # CLOCK ARRIVAL AT THE PARTITION BOUNDARY
+# The routed partition is timed with its extracted parasitics.
+SLICE_CLOCK_SPEF = $(if $(filter $(SLICE_BUILD)/final.odb,$(SLICE_DB)),$(SLICE_BUILD)/final.spef)
 check-clock-slice: $(SS_LIBS)
-	env $(SLICE_SCRIPT_ENV) CLOCK_ODB=$(SLICE_DB) $(OPENROAD) scripts/clock_boundary.tcl
+	env $(SLICE_SCRIPT_ENV) CLOCK_ODB=$(SLICE_DB) CLOCK_SPEF=$(SLICE_CLOCK_SPEF) $(OPENROAD) scripts/clock_boundary.tcl
 
-check-clock-top: $(SS_LIBS)
-	env $(TOP_SCRIPT_ENV) CLOCK_ODB=$(TOP_DB) $(OPENROAD) scripts/clock_boundary.tcl
+# The top's check times the partitions in context, from the netlist that
+# check-views-slice writes and the partition's routed SPEF.
+check-clock-top: check-views-slice $(SS_LIBS) $(FF_LIBS)
+	env $(TOP_SCRIPT_ENV) CLOCK_ODB=$(TOP_DB) FAST_LIB_FILES="$(FF_LIBS)" CLOCK_BUILD=$(CHECK_BUILD)/clock_boundary \
+	  CLOCK_PARTITION_NETLIST=$(FLAT_BUILD)/simd_slice.v CLOCK_PARTITION_SPEF=$(SLICE_BUILD)/final.spef \
+	  CLOCK_PARTITION_LIBS="$(SLICE_MACRO_SS)" $(OPENROAD) scripts/clock_boundary.tcl
 
 check-clock-self-test: $(SS_LIBS)
 	env $(SLICE_SCRIPT_ENV) CLOCK_ODB=$(SLICE_DB) CLOCK_SELF_TEST=1 $(OPENROAD) scripts/clock_boundary.tcl

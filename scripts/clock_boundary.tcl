@@ -8,9 +8,9 @@ proc fail {text} {
 
 # TARGETS
 # The partition's port registers stay within 30 ps of its register mean, and
-# its insertion is at most 150 ps. At the top, each partition's registers
-# (its clock pin plus the insertion of its abstract) are held to the same
-# 30 ps against the top's own register mean.
+# its insertion is at most 150 ps. At the top, each partition's own registers,
+# timed in context, are held to the same 30 ps against the top's own register
+# mean at SS and FF.
 set offset_max_ps 30.0
 set insertion_max_ps 150.0
 set clock_name core_clk
@@ -77,32 +77,6 @@ proc arrival_of {pin} {
   return [expr {[lindex [dict values [dict get $times $::clock_name]] 0] * 1e12}]
 }
 
-# Insertion of a block from its Liberty view: the midpoint of the rising
-# min and max clock tree paths of its clock pin.
-proc abstract_insertion {master} {
-  foreach lib $::env(MACRO_LIB_FILES) {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    if {![regexp [format {cell\s*\(\s*"?%s"?\s*\)} $master] $text]} continue
-    set start [string first "pin(\"$::clock_name\")" $text]
-    if {$start < 0} { set start [string first "pin($::clock_name)" $text] }
-    if {$start < 0} { error "$lib has no pin $::clock_name" }
-    set end [string first "pin(" $text [expr {$start + 4}]]
-    set pin [string range $text $start $end]
-    set times {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern [format {timing_type\s*:\s*%s;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.e]+)"\)} $type]
-      if {![regexp $pattern $pin -> value]} {
-        error "$lib gives no $type at $::clock_name"
-      }
-      lappend times $value
-    }
-    return [list [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}] {*}$times $lib]
-  }
-  error "no Liberty view of $master among MACRO_LIB_FILES"
-}
-
 # A chain of buffers placed at a clock pin, for the self-test
 proc delay_clock_pin {iterm count} {
   set block [ord::get_db_block]
@@ -122,8 +96,142 @@ proc delay_clock_pin {iterm count} {
   $iterm connect $net
 }
 
-if {[catch {
-  set self_test [expr {[info exists ::env(CLOCK_SELF_TEST)] && $::env(CLOCK_SELF_TEST) eq "1"}]
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+  return $::env($name)
+}
+
+set script [info script]
+set self_test [expr {[info exists ::env(CLOCK_SELF_TEST)] && $::env(CLOCK_SELF_TEST) eq "1"}]
+set in_context [info exists ::env(CLOCK_IN_CONTEXT)]
+set corners SS
+
+# TOP IN CONTEXT
+# A plain sta session over the top's netlist and the partition's own, which
+# the top's check below starts on this script. The partition's tree is then
+# driven by the top's tree, with no driving cell of its own SDC.
+if {$in_context && [catch {
+  set level $::env(CLOCK_IN_CONTEXT)
+  set parasitics $::env(CLOCK_PARASITICS)
+  set corners "SS and FF"
+  if {$self_test} { set victim_name [setting CLOCK_SELF_TEST_PIN] }
+
+  suppress_msg 1212
+  define_corners ss ff
+  foreach lib [setting LIB_FILES] { read_liberty -corner ss $lib }
+  foreach lib [setting FAST_LIB_FILES] { read_liberty -corner ff $lib }
+  foreach lib [setting CLOCK_MACRO_LIBS] {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff $lib
+  }
+
+  foreach path [setting CLOCK_NETLISTS] {
+    if {![file exists $path]} { error "missing $path" }
+    read_verilog $path
+  }
+  link_design $level
+  set partitions {}
+  foreach master $partition_masters {
+    lappend partitions {*}[get_cells -quiet -filter "ref_name == $master" *]
+  }
+  if {![llength $partitions]} { error "$level instantiates none of $partition_masters" }
+
+  # PARASITICS
+  # Each corner keeps a set of its own, since sta reduces a net once for each
+  # set with the pin loads of whichever corner asks first. A read with -corner
+  # starts a new set for that corner and drops what earlier reads put in it,
+  # so only the first read of a corner uses -corner and the rest add to that
+  # set by its name. The top's SPEF comes first, because a top-level read
+  # replaces the whole network of a net that crosses into a partition.
+  set reads {}
+  foreach item [setting CLOCK_SPEFS] {
+    lassign [split $item =] module path
+    if {![file exists $path]} { error "missing $path" }
+    if {$module eq $level} {
+      set reads [linsert $reads 0 [list "" $path]]
+      continue
+    }
+    foreach partition $partitions {
+      if {[get_property $partition ref_name] eq $module} { lappend reads [list [get_full_name $partition] $path] }
+    }
+  }
+  foreach corner {ss ff} {
+    set target [list -corner $corner]
+    foreach read $reads {
+      lassign $read scope path
+      set options $target
+      if {$scope ne ""} { lappend options -path $scope }
+      sta::redirect_string_begin
+      read_spef {*}$options $path
+      set dropped [regexp -all -inline -line {^Warning.*$} [sta::redirect_string_end]]
+      if {[llength $dropped]} { error "[llength $dropped] lines of $path were not applied, for example [lindex $dropped 0]" }
+      set target [list -name $corner]
+    }
+  }
+
+  set ::clock_tree_built 1
+  read_sdc [setting SDC_FILE]
+  set_propagated_clock [all_clocks]
+
+  # MEAN OVER EACH LEVEL'S OWN FLOPS
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]]} continue
+    set name [get_full_name $pin]
+    set owner $level
+    foreach partition $partitions {
+      if {[string first "[get_full_name $partition]/" $name] == 0} { set owner [get_full_name $partition] }
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrival $clock_name]} continue
+    dict for {corner time} [dict get $arrival $clock_name] {
+      dict lappend times [list $owner $corner] [expr {$time * 1e12}]
+    }
+  }
+  set means {}
+  foreach owner [concat [list $level] [lmap partition $partitions {get_full_name $partition}]] {
+    foreach corner {ss ff} {
+      if {![dict exists $times [list $owner $corner]]} { error "$clock_name reaches no flop of $owner at $corner" }
+      set values [dict get $times [list $owner $corner]]
+      dict set means $owner $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  set count [llength [dict get $times [list $level ss]]]
+  lappend lines [format "  %-14s %6d flops, mean %.1f ps at SS, %.1f at FF" $level $count \
+    [dict get $means $level ss] [dict get $means $level ff]]
+
+  # PARTITIONS AGAINST THE TOP
+  # The pin time is the earliest leaf pin on the partition's clock net, so
+  # the mean less the pin time is the insertion that the top must allow.
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    set entry {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/$clock_name]] {
+      if {![llength [$pin vertices]]} continue
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrival $clock_name]} continue
+      dict for {corner time} [dict get $arrival $clock_name] {
+        if {![dict exists $entry $corner] || $time * 1e12 < [dict get $entry $corner]} { dict set entry $corner [expr {$time * 1e12}] }
+      }
+    }
+    if {[dict size $entry] != 2} { error "no $clock_name arrival at the clock net of $name" }
+    foreach corner {ss ff} {
+      set mean [dict get $means $name $corner]
+      set offset [expr {$mean - [dict get $means $level $corner]}]
+      lappend lines [format "  %-14s %s pin %6.1f + insertion %6.1f = %6.1f ps, %+6.1f from the top's mean, at most %.0f" \
+        $name [string toupper $corner] [dict get $entry $corner] [expr {$mean - [dict get $entry $corner]}] $mean $offset $offset_max_ps]
+      if {abs($offset) > $offset_max_ps} {
+        fail [format "%s registers arrive %+.1f ps from the top's mean at %s, the target is %.0f ps" $name $offset [string toupper $corner] $offset_max_ps]
+      }
+    }
+  }
+} message]} {
+  puts "CLOCK BOUNDARY ERROR: $message"
+  exit 2
+}
+
+if {!$in_context && [catch {
   source flow/common/load.tcl
   if {![file exists $::env(CLOCK_ODB)]} { error "missing $::env(CLOCK_ODB)" }
   read_db $::env(CLOCK_ODB)
@@ -156,6 +264,51 @@ if {[catch {
     set victim_name [string map {\\ {}} [[$victim getInst] getName]]
     delay_clock_pin $victim 6
     puts "self-test: six buffers ahead of $victim_name/[[$victim getMTerm] getName]"
+  }
+
+  # TOP: HAND OVER TO A SESSION IN CONTEXT
+  # Nets that keep a port's name or are named as an instance are renamed
+  # first, because sta would join the first to the port and read the SPEF
+  # nodes of the second as that instance's pins.
+  if {[llength $partitions]} {
+    set build [setting CLOCK_BUILD]
+    file mkdir $build
+    foreach net [$block getNets] {
+      set name [$net getName]
+      set port [$block findBTerm $name]
+      if {($port ne "NULL" && [$port getNet] ne $net) || [$block findInst $name] ne "NULL"} { $net rename ${name}_inner }
+    }
+    write_verilog $build/$level.v
+    if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+      set spef $::env(CLOCK_SPEF)
+      set ::env(CLOCK_PARASITICS) "$spef and"
+    } else {
+      set spef $build/$level.spef
+      estimate_parasitics -placement -spef_file $spef
+      set ::env(CLOCK_PARASITICS) "placement estimate and"
+    }
+    set partition_spef [setting CLOCK_PARTITION_SPEF]
+    append ::env(CLOCK_PARASITICS) " $partition_spef"
+
+    set ::env(CLOCK_IN_CONTEXT) $level
+    set ::env(CLOCK_NETLISTS) [list $build/$level.v [setting CLOCK_PARTITION_NETLIST]]
+    set ::env(CLOCK_SPEFS) [list $level=$spef]
+    set views {}
+    foreach master $partition_masters {
+      lappend ::env(CLOCK_SPEFS) $master=$partition_spef
+      lappend views {*}[lsearch -all -inline -glob $::env(MACRO_LIB_FILES) */${master}_*.lib]
+    }
+    set ::env(CLOCK_MACRO_LIBS) [concat [lmap lib $::env(MACRO_LIB_FILES) {
+      if {$lib in $views} continue
+      set lib
+    }] [setting CLOCK_PARTITION_LIBS]]
+    if {$self_test} { set ::env(CLOCK_SELF_TEST_PIN) $victim_name }
+    set status 0
+    if {[catch {exec sta -no_init -no_splash -threads $::env(THREADS) -exit $script >@ stdout 2>@ stderr} result options]} {
+      lassign [dict get $options -errorcode] kind process status
+      if {$kind ne "CHILDSTATUS"} { error "sta in context: $result" }
+    }
+    exit $status
   }
 
   # Routed parasitics where CLOCK_SPEF names them, else the flow's estimate
@@ -208,29 +361,13 @@ if {[catch {
     if {$mean > $insertion_max_ps} {
       fail [format "insertion %.1f ps is over the target of %.0f ps" $mean $insertion_max_ps]
     }
-  } else {
-    # TOP: EACH PARTITION'S REGISTERS AGAINST THE TOP'S
-    foreach partition $partitions {
-      set master [[$partition getMaster] getName]
-      lassign [abstract_insertion $master] insertion early late lib
-      set pin [get_pins [$partition getName]/$clock_name]
-      set arrival [arrival_of $pin]
-      if {$arrival eq ""} { error "no $clock_name arrival at [get_full_name $pin]" }
-      set offset [expr {$arrival + $insertion - $mean}]
-      lappend lines [format "  %-14s pin %6.1f + insertion %6.1f (%.1f to %.1f) = %6.1f ps, %+6.1f from the top's mean, at most %.0f" \
-        [$partition getName] $arrival $insertion $early $late [expr {$arrival + $insertion}] $offset $offset_max_ps]
-      if {abs($offset) > $offset_max_ps} {
-        fail [format "%s registers arrive %+.1f ps from the top's mean, the target is %.0f ps" [$partition getName] $offset $offset_max_ps]
-      }
-    }
-    lappend lines "  insertion of each partition from $lib"
   }
 } message]} {
   puts "CLOCK BOUNDARY ERROR: $message"
   exit 2
 }
 
-puts "CLOCK BOUNDARY $level ($::env(CLOCK_ODB), SS, $parasitics)"
+puts "CLOCK BOUNDARY $level ($::env(CLOCK_ODB), $corners, $parasitics)"
 puts [join $lines "\n"]
 if {$self_test} {
   set caught ""

@@ -168,44 +168,134 @@ if {[catch {
   }
 
   # PARASITICS
-  # FLAT_SPEFS pairs a module with its SPEF (context_engine=FILE). The top's
-  # is read as it is, and a block's onto every instance of that module.
+  # FLAT_SPEFS pairs a module with its SPEF (context_engine=FILE), one
+  # extraction of that level for every corner. The top's is read as it is, and
+  # a block's onto every instance of that module. The top comes first, because
+  # a top-level read replaces the whole network of a net that crosses into a
+  # block, and a block's read adds its part to that network.
   set spefs [setting FLAT_SPEFS none]
   if {$spefs eq "none"} {
     lappend notes "parasitics: none, so wires add no delay and only pin loads count"
   } else {
+    set reads {}
     foreach item $spefs {
       lassign [split $item =] module path
       if {![file exists $path]} { error "missing $path" }
       if {$module eq $top} {
-        set scopes [list ""]
         set path [escape_block_pins $path [lmap block $blocks {get_full_name $block}] $block_buses $build]
-      } else {
-        set scopes [lmap block $blocks {
-          if {[get_property $block ref_name] ne $module} continue
-          get_full_name $block
-        }]
-        if {![llength $scopes]} { error "no instance of $module for $path" }
+        set reads [linsert $reads 0 [list "" $path]]
+        lappend notes "parasitics of $module ($parasitics): $path, read onto $top"
+        continue
       }
-      # sta drops a SPEF line that names no pin or net of the design with a
-      # warning only, so each such line fails the check.
-      set dropped {}
-      foreach scope $scopes {
-        foreach corner {ss ff} {
-          sta::redirect_string_begin
-          if {$scope eq ""} {
-            read_spef -corner $corner $path
-          } else {
-            read_spef -corner $corner -path $scope $path
-          }
-          lappend dropped {*}[regexp -all -inline -line {^Warning.*$} [sta::redirect_string_end]]
+      set scopes [lmap block $blocks {
+        if {[get_property $block ref_name] ne $module} continue
+        get_full_name $block
+      }]
+      if {![llength $scopes]} { error "no instance of $module for $path" }
+      foreach scope $scopes { lappend reads [list $scope $path] }
+      lappend notes "parasitics of $module ($parasitics): $path, read onto [join $scopes {, }]"
+    }
+
+    # Each corner keeps a set of its own, since sta reduces a net once for
+    # each set, with the pin loads of whichever corner asks first. A read with
+    # -corner starts a new set for that corner and drops what earlier reads
+    # put in it, so only the first read of a corner uses -corner and the rest
+    # add to that set by its name. sta drops a SPEF line that names no pin or
+    # net of the design with a warning only, so each such line fails the check.
+    set dropped {}
+    foreach corner {ss ff} {
+      set target [list -corner $corner]
+      foreach read $reads {
+        lassign $read scope path
+        set options $target
+        if {$scope ne ""} { lappend options -path $scope }
+        sta::redirect_string_begin
+        read_spef {*}$options $path
+        foreach line [regexp -all -inline -line {^Warning.*$} [sta::redirect_string_end]] {
+          dict lappend dropped $path $line
+        }
+        set target [list -name $corner]
+      }
+    }
+    dict for {path lines} $dropped {
+      set lines [lsort -unique $lines]
+      fail "[llength $lines] lines of $path were not applied, for example [lindex $lines 0]"
+    }
+
+    # ANNOTATION IN EVERY CORNER
+    # Every net of every SPEF, in every scope it was read onto, must carry at
+    # least the SPEF's total capacitance, and the same wire capacitance in
+    # both corners, since one extraction serves both.
+    set totals {}
+    set short {}
+    set unequal {}
+    set checked 0
+    foreach read $reads {
+      lassign $read scope path
+      if {![dict exists $totals $path]} {
+        set file [open $path]
+        dict set totals $path [regexp -all -inline -line {^\*D_NET\s+(\S+)\s+(\S+)} [read $file]]
+        close $file
+      }
+      set prefix [expr {$scope eq "" ? "" : "$scope/"}]
+      foreach {match name total} [dict get $totals $path] {
+        set net [get_nets -quiet $prefix$name]
+        if {$net eq ""} {
+          lappend short "$prefix$name (no such net)"
+          continue
+        }
+        set caps [lmap corner {ss ff} {expr {[$net wire_capacitance [sta::find_scene $corner] max] * 1e15}}]
+        lassign $caps slow fast
+        if {min($slow, $fast) < $total * 0.999 - 1e-4} {
+          lappend short [format "%s%s (%.3f fF in the SPEF, %.3f at SS, %.3f at FF)" $prefix $name $total $slow $fast]
+        } elseif {abs($slow - $fast) > 1e-3} {
+          lappend unequal [format "%s%s (%.3f fF at SS, %.3f at FF)" $prefix $name $slow $fast]
+        }
+        incr checked
+      }
+    }
+    if {![llength [dict keys $totals]] || !$checked} { error "no net of [join [dict keys $totals] {, }] was found" }
+    if {[llength $short]} {
+      fail "[llength $short] SPEF nets lack their parasitics in a corner, for example [lindex $short 0]"
+    }
+    if {[llength $unequal]} {
+      fail "[llength $unequal] nets have different wire capacitance at SS and FF, for example [lindex $unequal 0]"
+    }
+
+    # A driver with loads but no network, or one whose network misses some of
+    # its loads, has no wire delay to them.
+    foreach corner {ss ff} {
+      sta::redirect_string_begin
+      report_parasitic_annotation -name $corner -report_unannotated
+      set text [sta::redirect_string_end]
+      if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> none partial]} {
+        error "no parasitic annotation report at $corner"
+      }
+      set bare {}
+      set section ""
+      foreach line [split $text \n] {
+        if {[regexp {^Found \d+ (partially )?unannotated} $line -> section]} continue
+        if {$section ne "" || ![regexp {^ (\S+)$} $line -> name]} continue
+        if {[string first / $name] < 0} {
+          if {[get_ports -quiet $name] eq ""} { error "the annotation report names $name, which is no port" }
+          set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+        } else {
+          set pin [sta::find_pin $name]
+          if {$pin eq "NULL"} { error "the annotation report names $name, which is no pin" }
+          set net [get_nets -quiet -of_objects $pin]
+        }
+        if {$net eq ""} continue
+        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+          lappend bare $name
         }
       }
-      set dropped [lsort -unique $dropped]
-      if {[llength $dropped]} {
-        fail "[llength $dropped] lines of $path were not applied, for example [lindex $dropped 0]"
+      lappend notes "parasitics at [string toupper $corner]: $checked SPEF nets checked, [expr {$none - [llength $bare]}] drivers without loads unannotated"
+      if {[llength $bare]} {
+        fail "[llength $bare] loaded drivers have no parasitics at [string toupper $corner], for example [lindex $bare 0]"
       }
-      lappend notes "parasitics of $module ($parasitics): $path, read onto [expr {$scopes eq [list ""] ? $top : [join $scopes {, }]}]"
+      if {$partial} {
+        fail "$partial drivers have parasitics for only some of their loads at [string toupper $corner]"
+      }
     }
   }
 
