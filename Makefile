@@ -115,6 +115,12 @@ slice-views: slice-final $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	    $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef $(COMMON_TCL) $(SLICE_SDC) flow/common/timing_model.tcl flow/common/liberty_buses.py \
 	    -- $(OPENROAD) flow/common/timing_model.tcl || exit 1; \
 	done
+	@for corner in SS FF; do \
+	  case $$corner in SS) libs="$(SS_LIBS)";; FF) libs="$(FF_LIBS)";; esac; \
+	  env $(SLICE_ENV) LIB_FILES="$$libs" CORNER=$$corner $(STAGE) $(SLICE_BUILD) insertion_$$corner \
+	    $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.spef flow/common/load.tcl $(SLICE_SDC) flow/common/insertion.tcl \
+	    -- $(OPENROAD) flow/common/insertion.tcl || exit 1; \
+	done
 
 slice: slice-report slice-model
 

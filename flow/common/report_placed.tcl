@@ -48,12 +48,14 @@ tee -file $reports/placed_cells.rpt -quiet {report_cell_usage}
 # decides whether the design goes on to the clock tree. Ten rounds are enough
 # to judge it: a top with a large overflow took over a minute a round.
 source flow/common/layer_adjust.tcl
-tee -file $reports/placed_groute.rpt {global_route -allow_congestion -congestion_iterations 10 \
-  -congestion_report_file $reports/placed_congestion.rpt -verbose}
+# The command goes to tee as a string, since tee substitutes no variable in
+# it: braced, the congestion report went to a file named "$reports/...".
+tee -file $reports/placed_groute.rpt "global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $reports/placed_congestion.rpt -verbose"
 set overflow 0
 set log [open $reports/placed_groute.rpt]
 foreach line [split [read $log] "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $line -> total]} { set overflow $total }
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} { set overflow $total }
 }
 close $log
 

@@ -9,24 +9,21 @@ file mkdir $reports
 set start [clock seconds]
 
 # PARTITION INSERTION
-# The partition's view carries the earliest and latest arrival at its own
-# registers as min and max clock tree paths. Its port budgets count from the
-# mean of those registers, so the midpoint of the two stands for it.
-proc view_insertion {files master pin} {
-  set file [lsearch -inline -glob $files */${master}_*.lib]
-  if {$file eq ""} { error "no timing view of $master among $files" }
-  set channel [open $file]
+# The mean clock arrival at the partition's own registers, measured on the
+# routed partition with no driver on its clock port and written beside its
+# timing views. The view's own clock tree paths give only the earliest pin
+# (an SRAM) and the latest register: their midpoint lay 32 ps below the mean
+# at SS, and the partitions' registers came that much after the top's.
+proc partition_insertion {master pin corner} {
+  set file_name $::env(PARTITION_BUILD)/views/${master}_$corner.insertion
+  if {![file exists $file_name]} { error "no insertion of $master at $corner: $file_name is missing" }
+  set channel [open $file_name]
   set text [read $channel]
   close $channel
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "$file is not in ps" }
-  set from [string first "pin(\"$pin\")" $text]
-  set times {}
-  foreach side {min max} {
-    set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $side]
-    if {$from < 0 || ![regexp -start $from $pattern $text -> time]} { error "$file: no ${side}_clock_tree_path on $pin" }
-    lappend times $time
+  if {![regexp -line "^$pin (\\S+)\$" $text -> time] || ![string is double -strict $time]} {
+    error "$file_name gives no insertion for $pin"
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+  return $time
 }
 
 # MACRO CLOCK PINS OFF THE NET
@@ -43,8 +40,8 @@ foreach iterm [$clock_net getITerms] {
   if {[string match fakeram* [$master getName]]} {
     lappend srams [list $iterm 60.0 60.0]
   } else {
-    set insertion_ss [view_insertion $::env(MACRO_LIB_FILES) [$master getName] $pin]
-    set insertion_ff [view_insertion $::env(FAST_MACRO_LIB_FILES) [$master getName] $pin]
+    set insertion_ss [partition_insertion [$master getName] $pin SS]
+    set insertion_ff [partition_insertion [$master getName] $pin FF]
     lappend partitions [list $iterm $insertion_ss $insertion_ff]
     puts [format "%s/%s insertion %.1f ps at SS, %.1f at FF" [$inst getName] $pin $insertion_ss $insertion_ff]
   }
@@ -726,14 +723,25 @@ estimate_parasitics -placement
 # the hold buffers.
 repair_design
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 70
+
+# HOLD REPAIR
+# A BUFx2 gives about 35 ps at SS, so the 97 ps that the input ports lack
+# took chains of three to eight, 14,420 buffers in all, and global routing
+# overflowed among them (context_engine_route_1). The kit's *xp* pattern bars
+# the delay cell HB4xp67, which gives about 155 ps at SS for the same area:
+# it takes the bulk first, and BUFx2 the rest where its delay would cost
+# setup.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
 
 # HOLD BUFFER TRIM
 # Hold repair leaves chains longer than hold needs on the input ports
 # (eight BUFx2 where about five meet both corners), and they cost setup.
-# Each chain is walked from its source, and a buffer comes out when the
-# worst hold slack through its output, less the delay already taken out
-# above it and its own 18 ps, keeps 10 ps. Hold is repaired again after.
+# Each chain is walked from its source, and a cell comes out when the worst
+# hold slack through its output, less the delay already taken out above it
+# and its own late delay, keeps 10 ps. Hold is repaired again after.
 estimate_parasitics -placement
 set holds {}
 foreach inst [$block getInsts] {
@@ -749,14 +757,26 @@ dict for {name inst} $holds {
     lappend queue [list $name 0.0]
   }
 }
+# A pin off every timed path reads INF.
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
 set trimmed {}
 while {[llength $queue]} {
   set queue [lassign $queue item]
   lassign $item name taken
   set slack [get_property [get_pins $name/Y] slack_min]
-  if {[string is double -strict $slack] && $slack - $taken - 18.0 >= 10.0} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set output [get_property [get_pins $name/Y] arrival_max_$edge]
+    set input [get_property [get_pins $name/A] arrival_max_$edge]
+    if {[finite $output] && [finite $input]} {
+      set delay [expr {max($delay, $output - $input)}]
+    }
+  }
+  if {[finite $slack] && $delay > 0 && $slack - $taken - $delay >= 10.0} {
     lappend trimmed $name
-    set taken [expr {$taken + 18.0}]
+    set taken [expr {$taken + $delay}]
   }
   if {[dict exists $children $name]} {
     foreach child [dict get $children $name] { lappend queue [list $child $taken] }

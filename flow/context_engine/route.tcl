@@ -80,8 +80,9 @@ proc route_overflow {log} {
   return $overflow
 }
 pin_access
-tee -file $reports/route_groute.rpt {global_route -congestion_iterations 50 \
-  -congestion_report_file $reports/route_congestion.rpt -verbose}
+# tee substitutes no variable in its command, so it is given as a string.
+tee -file $reports/route_groute.rpt "global_route -congestion_iterations 50 \
+  -congestion_report_file $reports/route_congestion.rpt -verbose"
 set overflow [route_overflow $reports/route_groute.rpt]
 
 # REPAIR ON GLOBAL ROUTES
@@ -98,6 +99,10 @@ estimate_parasitics -global_routing
 # and more once legalization has moved the rest. Hold buffers on the input
 # ports cost them setup, so a last setup pass follows hold repair.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+# Delay cells first and BUFx2 after, as in the tree stage.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 14 -max_utilization 70 -max_buffer_percent 40
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin 14 -max_utilization 70 -max_buffer_percent 40
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 global_route -start_incremental
