@@ -74,7 +74,7 @@ proc route_overflow {log} {
   set overflow 0
   set file [open $log]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $line -> total]} { set overflow $total }
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} { set overflow $total }
   }
   close $file
   return $overflow
