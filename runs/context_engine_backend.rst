@@ -191,20 +191,69 @@ flat timing, func   fail     setup -14.0 ps, hold -49.9 ps (SS), -36.4 ps (FF)
 flat timing, shift  fail     hold -24.2 ps (SS), -21.8 ps (FF)
 ==================  =======  ====================================================
 
-The worst setup path across the boundary runs from ``rf0_rd_data[429]``
-into the partition's read data register. Flat timing also lists the
-partitions' ``done_wave`` outputs as open, because the top tracks
-completion in the trap control and leaves them unconnected. These figures
-are from an unrouted top. The routed top has not been checked.
+Two of these verdicts were wrong, as found later (below): the clock
+boundary figure came from the partition's view, and flat timing had
+parasitics on one partition only.
 
-The partition's view puts its insertion at 165.3 ps (min 102.2, max 228.5
-at SS), while the partition's own check measured a register mean of
-255.2 ps on the same routed database, and ``signoff`` measured 243.6 ps at
-SS and 142.5 ps at FF. The top balances to the midpoint of the view, so the
-partition's registers come about 78 ps (SS) and 34 ps (FF) after the top's
-mean. Flat timing across the boundary on this database shows no offset of
-that size, and why the view's clock tree paths sit so low has not been
-found.
+Flat timing read one SPEF of five
+---------------------------------
+
+In this OpenSTA, ``read_spef -corner X`` starts a new parasitic set for
+that corner and drops what earlier reads put in it. The flat check read the
+top's SPEF and then the partition's onto each of the four instances, each
+with ``-corner``, so only the last read survived (the partition on
+``u_slice3``). The top and the other three partitions had no wires, and the
+top's register mean came out at 392 ps instead of 639 ps. A read without
+``-corner`` is no cure either: it adds to one set shared by both corners,
+which sta reduces once with the pin loads of whichever corner asks first,
+so FF then used SS pin loads on 204,173 of 210,118 nets.
+
+The check now starts each corner's set with its first read and adds the
+other reads to it by name, top first. Two guards were added. Every net of
+every SPEF, in every instance, must carry at least the SPEF's total
+capacitance at both corners, with the same wire capacitance in both, and
+``report_parasitic_annotation`` must list no loaded driver without
+parasitics. With the old reads put back, the guards failed (179,285 nets
+without their parasitics, 165,269 loaded drivers bare at SS). On the same
+database of run 1 the corrected check gives:
+
+==================  ==========================  ==========================
+figure              read before (invalid)       corrected
+==================  ==========================  ==========================
+func setup at SS    -14.0 ps                    -150.5 ps (TNS -42,400 ps)
+func hold, SS / FF  -49.9 / -36.4 ps            +13.6 / -1.4 ps
+shift hold, SS / FF -24.2 / -21.8 ps            +22.6 / +2.4 ps
+==================  ==========================  ==========================
+
+The worst setup path runs from the partition's ``out_valid`` register
+(clocked at 731 ps) through about 20 repeaters to the enable of the save
+skid's clock gate at the top (clocked at 488 ps). The next ones come in
+from ``rf*_rd_data`` at about -37 ps. Both modes still fail on the
+partitions' ``done_wave`` outputs, which the top leaves open because trap
+control tracks completion itself.
+
+The partition's insertion
+-------------------------
+
+The partition's view puts its insertion at 165.3 ps at SS, the midpoint of
+its min and max clock tree paths (102.2 and 228.5 ps). Those are extremes.
+The min is an SRAM clock pin, which the partition's tree brings about 80 ps
+ahead of its flops, and the max is its latest flop, both with the derates
+taken out. The partition's own level measured 243.6 ps (``signoff``) and
+255.2 ps (its project check, on placement estimates), but both include the
+BUFx2 that its SDC puts on the clock port, about 47 ps at SS. In context the
+top's tree drives that pin.
+
+Timed flat, with both levels' netlists and parasitics, the partitions'
+flops arrive 202.3 ps after their clock pin at SS and 118.9 ps at FF. The
+same mean measured on the routed partition alone, with no driver on the
+clock port, gives 196.9 ps at SS and 124.5 ps at FF. A new step of the
+partition's views stage writes that figure beside the views
+(``views/simd_slice_SS.insertion``), and the top's tree now balances to it.
+On the tree of run 1 the partitions' flops came 32.7 to 37.9 ps after the
+top's mean at SS (17.4 to 22.5 ps at FF), over the 30 ps that the clock
+plan allows. The clock boundary check now measures the partitions in
+context in the same way instead of reading the view.
 
 First top route (context_engine_route_1)
 ========================================
@@ -283,11 +332,141 @@ after detailed placement, so they differ from the stage's own report. The
 stage has not yet been run with the trim, and the route above was started
 from run 2 without it.
 
+Spread memory pins and delay cells (context_engine_place_22, _cts_3)
+====================================================================
+
+Pins
+----
+
+The memory channel's 1,197 pins had stood in 115 um of the north edge
+(x = 479 to 594 um), at the minimum pitch on M5, with their port flops and
+hold buffers below them. Run 22 spreads them evenly over the 400 um that
+the pin constraint already allowed (x = 329 to 729 um), on M5 tracks clear
+of the straps, and the west pins four tracks apart instead of two (y = 38
+to 191 um instead of below 96 um). It put data bits 0 to 255 of both
+directions west of the core clock pin and bits 256 to 511 east of it.
+
+Global placement then spent 62 minutes (3,718 s, eight threads) in its
+routability loop, which ended after 27 rounds at a weighted congestion of
+1.077. The placement report gives::
+
+    setup -2.1 ps (TNS -3.7 ps), hold +9.8 ps, 57,676 cells, 9,836 um2
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2294737        990545           43.17%             3 /  0 / 761
+    M4             3118046       1534600           49.22%             3 /  0 / 496
+    M6             2256673        782941           34.69%             2 /  0 / 205
+    Total         16688279       4781417           28.65%            11 /  3 / 1489
+
+Run 21 had no overflow at this point. All but 13 of the 1,489 overflowing
+tracks lie on the horizontal layers between x = 450 and 600 um in the
+band's upper half. The nets there are the register slices' ``save_data``
+and ``slice_restore_data`` buses and the logic between them and the
+arbiter and distributor. The cause is the pin order. The arbiter forms
+``mem_wr_data[i]`` and ``mem_wr_data[i + 256]`` from bit i of the same
+stream, and the distributor loads bits i and i + 256 of the response into
+the same beat register bit. With the two halves on either side of the
+centre, each of those bits ran to both sides, across the centre. Run 23
+puts bits i and i + 256 of both directions side by side (see below).
+
+Two faults in the placement report showed up on this run. Its global route
+command went to ``tee`` in braces, and ``tee`` substitutes no variable, so
+the congestion report went to a file named ``$reports/...`` and the stage
+stopped. Its summary also read the overflow from the Max H column (11
+instead of 1,489). Both are fixed. The top's route stage had the same
+faults. The partition's route stage parses the overflow the same way, but
+its routes had none (0 / 0 / 0), so its figures stand.
+
+Delay cells for hold
+--------------------
+
+A BUFx2 gives about 35 ps at SS, so the 97 ps that the input ports lack
+took chains of three to eight. The kit's ``*xp*`` pattern bars the delay
+cell HB4xp67, which gives 155 to 162 ps at SS and 70 to 76 ps at FF for
+0.102 um2 (BUFx2: 0.073 um2). The tree stage now repairs hold with HB4xp67
+first and then with BUFx2, where a delay cell would cost setup. The route
+stage does the same. The hold buffer trim now counts each cell's own late
+delay instead of 18 ps. A pin off every timed path reads INF there, which
+stopped the stage's first run (``domain error``) after 19 minutes. The
+trim took none of the delay cells out in run 3.
+
+The tree
+--------
+
+Run 3 is the tree stage on the placement of run 22, with the partition's
+measured insertion (196.9 ps at SS, 124.5 ps at FF)::
+
+    tree at SS: mean 674.9, 626.4 to 721.3, port registers within 26.8 of the mean
+      u_slice0/core_clk at 475.9 ps, -2.1 against the mean less 196.9
+      u_slice3/core_clk at 468.7 ps, -9.3 against the mean less 196.9
+    tree at FF: mean 430.1, 396.9 to 473.7, port registers within 35.5 of the mean
+
+=========================  ==============  ==============
+figure                     cts_2           cts_3
+=========================  ==============  ==============
+setup WNS, TNS at SS       -59.4, -1,263   -9.8, -14.3 ps
+hold WNS at SS, FF         +13.6, -9.1     +7.4, -22.6 ps
+register spread at SS      67.3 ps         92.5 ps
+port registers, SS / FF    19.7 / 23.8 ps  24.8 / 34.0 ps
+clock buffers              2,827           3,148
+hold cells                 14,420          6,140
+cells                      73,849          67,411
+cell area                  11,224 um2      11,062 um2
+stage time, eight threads  29 min          22 min
+=========================  ==============  ==============
+
+The hold cells fell to 6,140 and setup to -9.8 ps. Hold at FF is left at
+-22.6 ps on the trap inputs into the trap skid's spare register, where a
+further cell would break setup at SS. The tree itself is worse than on run
+21's placement. The spread grew to 92.5 ps, and at FF a port register of
+the trap skid (``spare_data[52]``) lies 35.5 ps off the mean, over the
+30 ps that the port budgets allow. The stage moves port registers by their
+SS arrival only.
+
+Route on this tree (context_engine_route_2)
+-------------------------------------------
+
+``make top-route`` on eight threads reached 15 of its 50 global route
+passes in 55 minutes, at three to four minutes a pass. A global route with
+five passes and overflow allowed, on four threads beside it, went into the
+router's rounds that drop one clock net's non-default rule after every
+four passes. We stopped both to place the top again with the pin order
+fixed, since the placement itself already overflowed.
+
+Pin order (context_engine_place_23)
+-----------------------------------
+
+Run 23 keeps the spread but puts both directions of data bits i and
+i + 256 side by side, with the byte enables of both halves after every
+eighth bit, from bit 0 at the west end to bit 255 at the east end. Global
+placement ended its routability loop after 10 minutes at a weighted
+congestion of 1.105, and the placement report's ten rounds of global
+routing left no overflow on any layer::
+
+    M2             2294265        818191           35.66%             0 /  0 /  0
+    M4             3118046       1371561           43.99%             0 /  0 /  0
+    M6             2256673        679684           30.12%             0 /  0 /  0
+    Total         16687807       3999992           23.97%             0 /  0 /  0
+
+======================  ==========  ==========  ==========
+figure                  run 21      run 22      run 23
+======================  ==========  ==========  ==========
+setup WNS at SS         +0.2 ps     -2.1 ps     +1.1 ps
+hold WNS at SS          +11.8 ps    +9.8 ps     +10.1 ps
+overflow                0           1,489       0
+global route demand     not kept    4,781,417   3,999,992
+cells                   56,475      57,676      56,433
+global placement        625 s       3,718 s     603 s
+======================  ==========  ==========  ==========
+
+The picture ``runs/context_engine_placed.png`` still shows run 21. The
+picture of run 23 from the report stage came out without its cells.
+
 Next steps
 ----------
 
-- Run the tree stage with the trim and judge it at global route.
-- Balance the partition pins to the partition's measured mean arrival
-  instead of the midpoint of its view's clock tree paths.
-- Cut the top's insertion (640 ps at SS), which sets the derate share of
-  every hold requirement on ports and between branches.
+- Build the tree on run 23 and judge it at global route.
+- Move port registers in the tree stage by their arrival at both corners,
+  and find why the register spread grew from 67 to 92 ps.
+- The trap inputs into the trap skid have almost no window between setup
+  and hold (RTL candidate in the README).
+- Then route, ECO, GDS and sign-off of the top.

@@ -33,3 +33,7 @@ context_engine_place_21,context_engine,detailed placement and global route (long
 context_engine_cts_1,context_engine,clock tree (own stage),-127.1,-1760,-9.1,not run,not run,11225
 context_engine_cts_2,context_engine,clock tree (clock gate enables moved to their gates),-59.4,-1263,-9.1,not run,not run,11224
 context_engine_route_1,context_engine,global route (overflow left after 49 passes; stopped after four hours),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+context_engine_place_22,context_engine,detailed placement and global route (memory pins spread over 400 um; data halves on either side of the clock),-2.1,-3.7,9.8,1489,not run,9836
+context_engine_cts_3,context_engine,clock tree (delay cells for hold; partition insertion measured),-9.8,-14.3,-22.6,not run,not run,11062
+context_engine_route_2,context_engine,global route (stopped after 15 of 50 passes to place again),not recorded,not recorded,not recorded,not recorded,not run,not recorded
+context_engine_place_23,context_engine,detailed placement and global route (memory data bits i and i + 256 side by side),1.1,0.0,10.1,0,not run,9611

@@ -29,11 +29,11 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | after the top's own clock tree: setup -59.4 ps (input ports into the trap skid and the restore distributor), hold +13.6 ps at SS and -9.1 ps at FF, with placement estimates; not routed | context_engine_cts_2, runs/context_engine_backend.rst |
+| core clock, top | as above | after the top's own clock tree: setup -9.8 ps, hold +7.4 ps at SS and -22.6 ps at FF (trap inputs into the trap skid), with placement estimates; not routed | context_engine_cts_3, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | as above | global route overflow 0 at placement (context_engine_place_21); after the clock tree and 14,420 hold buffers the global route left overflow after 49 passes (stopped after four hours); not detail-routed | context_engine_route_1, runs/context_engine_backend.rst |
-| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 255.2 ps, port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
-| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | register mean 639.3 ps at SS (spread 67.3 ps), port registers within 19.7 ps (SS) and 23.8 ps (FF), partition pins 0.8 to 5.9 ps off the target that the partition's view gives, which lies 78 ps below its measured insertion (see the known misses), with placement estimates | context_engine_cts_2, `make check-clock-top` on context_engine_cts_1 |
+| routing, top | as above | not detail-routed. Global route overflow 0 at placement (context_engine_place_21), but after that tree and its 14,420 hold buffers overflow was left after 49 passes (context_engine_route_1). With the memory pins spread and delay cells for hold, 1,489 overflowing tracks at placement (context_engine_place_22), from the pin order; with that order fixed, no overflow at placement (context_engine_place_23) | runs/context_engine_backend.rst |
+| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
+| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | register mean 671.4 ps at SS (spread 92.5 ps); partitions' flops +0.9 to +5.2 ps (SS) and -0.4 to +4.8 ps (FF) from the top's mean, timed in context; port registers within 24.8 ps (SS) but 34.0 ps (FF), with placement estimates | context_engine_cts_3, `make check-clock-top` on its database |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
 | code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (986 of 991) and 99.5% of branches (399 of 401); partition 100% of both (305 lines, 125 branches) | `make ci` on commit bbbbb54 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
@@ -59,34 +59,40 @@ The partition is routed clean, repaired by the ECO stage and signed off:
 28 checks in its latest run). The project's checks on it pass for scan shift
 and utilization, and fail for the clock insertion (255.2 ps against 150 ps).
 
-The top has its own clock tree stage (context_engine_cts_2). Its registers
-arrive within 67 ps of each other at SS and each partition's clock pin
-arrives early by the partition's insertion. The top's own checks pass for scan shift, figures
-and clock boundary on the database of its first run, which has the same
-tree, and flat timing fails there.
-Its first route did not finish its global route in this pass, so the top has
-no routed database, GDS or sign-off yet. The cause, traced in
-runs/context_engine_backend.rst, is the 14,420 hold buffers that the tree
-calls for, 6,067 of them on input ports and 7,087 between the top's own
-registers. Open items with their figures stand
-in `signoff/pending`.
+The top has its own clock tree stage. On its latest run (context_engine_cts_3)
+each partition's flops arrive within 5.2 ps of the top's register mean,
+timed in context, and hold is repaired with delay cells, which took the hold
+cells from 14,420 to 6,140. The top has no routed database, GDS or sign-off
+yet. Its first route (context_engine_route_1) left global route overflow
+under the memory channel's pins, where the hold buffers stood. With those
+pins spread over 400 um, the placement itself overflowed in the middle of
+the band (context_engine_place_22), because the two halves of the data
+word stood on either side of the clock pin. With that order fixed, the
+placement of context_engine_place_23 routes globally without overflow. The causes and figures are in
+runs/context_engine_backend.rst, and open items with their figures stand in
+`signoff/pending`.
 
 Known misses:
 
-- The top is not routed. After its clock tree the input ports need about
-  90 ps of hold at FF, because their launch is a reference register's
-  arrival with 5% derates on a 640 ps insertion and no common path. Hold
-  repair put 14,420 buffers in, 5,629 of them in the 100 um of the band
-  under the memory channel's pins, and the global route did not converge.
-- The top balances each partition's clock pin to the insertion in the
-  partition's timing view (165.3 ps at SS), which is 78 ps below the
-  partition's mean arrival as sign-off measures it (243.6 ps). The
-  project's clock boundary check reads the same view, so its pass on the
-  tree database does not show a true balance.
+- The top is not routed (see above).
+- At the top the trap inputs into the trap skid miss hold at FF by
+  22.6 ps after the tree (context_engine_cts_3). Their launch is a
+  reference register's arrival with 5% derates on a 670 ps insertion and no
+  common path, so setup and hold leave them almost no window.
+- After the tree of context_engine_cts_3 a trap skid port register lies
+  34.0 ps from the top's register mean at FF, over the 30 ps that the port
+  budgets allow. The tree stage moves port registers by their SS arrival
+  only.
 - The top's own logic is 37,562 cells and 12,865 flops against the planned
   17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
   (doc/design_review.rst, items 13 to 21).
-- The partition's clock insertion is 255.2 ps against the 150 ps target.
+- The partition's clock insertion is 243.6 ps against the 150 ps target
+  (196.9 ps without the driving cell that its SDC puts on the clock port).
+- Flat timing on the top's tree database (context_engine_cts_3, placement
+  estimates) fails setup by 16.7 ps and hold at FF by 17.8 ps, and lists
+  the partitions' `done_wave` outputs as open. Figures of this check before
+  that run were wrong: it had parasitics on one partition only, now fixed
+  and guarded.
 - The bench does not cover 32,767 outstanding write beats or a wrap of the
   16-bit completion counters, does not send a `mem_wr_done` with nothing
   outstanding, and checks only that `trap_done_valid` is not early, not its
@@ -97,8 +103,8 @@ Known misses:
 
 ## RTL freeze
 
-The RTL is frozen at commit 7d8744d, the RTL of context_engine_place_21
-and context_engine_cts_2. The partition's RTL has not changed since
+The RTL is frozen at commit 7d8744d, the RTL of every top placement and
+tree since context_engine_place_21. The partition's RTL has not changed since
 simd_slice_route_6 was built from it. A later RTL change needs a reason
 from a report, a review or a failing test, and its commit names it. This
 pass leaves two candidates, neither made yet:
