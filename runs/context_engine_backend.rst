@@ -461,12 +461,50 @@ global placement        625 s       3,718 s     603 s
 The picture ``runs/context_engine_placed.png`` still shows run 21. The
 picture of run 23 from the report stage came out without its cells.
 
+Tree on run 23 (context_engine_cts_4)
+-------------------------------------
+
+The tree stage on the placement of run 23, unchanged from run 3, gave a
+worse tree than on run 22::
+
+    tree at SS: mean 672.6, 605.2 to 721.4, port registers within 46.7 of the mean
+      (u_restore_distributor.beat_data[510]_reg)
+    port round 0: 140 port registers moved, port offset 54.0 ps to 46.7
+    port round 1: 26 moves undone, port offset 46.7 ps would be 46.7
+
+=========================  ==============  ==============
+figure                     cts_3           cts_4
+=========================  ==============  ==============
+setup WNS, TNS at SS       -9.8, -14.3     -86.3, -206.9 ps
+hold WNS at SS, FF         +7.4, -22.6     -29.4, -13.6 ps
+register mean at SS        671.4 ps        639.2 ps
+register spread at SS      92.5 ps         132.1 ps
+port registers, SS / FF    24.8 / 34.0 ps  76.2 / 40.3 ps
+hold cells                 6,140           8,962
+cells                      67,411          68,615
+stage time, eight threads  22 min          24 min
+=========================  ==============  ==============
+
+The worst port registers are the restore distributor's ``beat_data``
+registers. With the memory pins spread, these registers and those of the
+arbiter stand along 400 um of the band under their pins, while each still
+hangs below one clock gate (``u_low_gate``, ``u_high_gate``), whose tree is
+built without insertion delays. Its leaves then arrive according to their
+distance from the gate. The stage moves a port register to another leaf
+only within 40 um. The register mean also fell by 33 ps between the tree's
+own figure and the stage's end, against 3.5 ps in run 3, and the spread
+grew from 116 to 132 ps. That change was not traced. The tree of run 4 is
+not fit for routing, since the port budgets need the port registers within
+30 ps of the mean.
+
 Next steps
 ----------
 
-- Build the tree on run 23 and judge it at global route.
-- Move port registers in the tree stage by their arrival at both corners,
-  and find why the register spread grew from 67 to 92 ps.
+- Balance the trees below the clock gates whose registers now spread over
+  400 um (the arbiter's and the distributor's data registers), for example
+  with a tap per group of port registers along the band, and move port
+  registers by their arrival at both corners.
+- Trace the change of the register mean during the timing repair of run 4.
 - The trap inputs into the trap skid have almost no window between setup
   and hold (RTL candidate in the README).
 - Then route, ECO, GDS and sign-off of the top.

@@ -37,3 +37,4 @@ context_engine_place_22,context_engine,detailed placement and global route (memo
 context_engine_cts_3,context_engine,clock tree (delay cells for hold; partition insertion measured),-9.8,-14.3,-22.6,not run,not run,11062
 context_engine_route_2,context_engine,global route (stopped after 15 of 50 passes to place again),not recorded,not recorded,not recorded,not recorded,not run,not recorded
 context_engine_place_23,context_engine,detailed placement and global route (memory data bits i and i + 256 side by side),1.1,0.0,10.1,0,not run,9611
+context_engine_cts_4,context_engine,clock tree on place_23 (port registers 76.2 ps off the mean at SS),-86.3,-206.9,-29.4,not run,not run,11031

@@ -33,7 +33,7 @@ figures.
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
 | routing, top | as above | not detail-routed. Global route overflow 0 at placement (context_engine_place_21), but after that tree and its 14,420 hold buffers overflow was left after 49 passes (context_engine_route_1). With the memory pins spread and delay cells for hold, 1,489 overflowing tracks at placement (context_engine_place_22), from the pin order; with that order fixed, no overflow at placement (context_engine_place_23) | runs/context_engine_backend.rst |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
-| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | register mean 671.4 ps at SS (spread 92.5 ps); partitions' flops +0.9 to +5.2 ps (SS) and -0.4 to +4.8 ps (FF) from the top's mean, timed in context; port registers within 24.8 ps (SS) but 34.0 ps (FF), with placement estimates | context_engine_cts_3, `make check-clock-top` on its database |
+| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | register mean 671.4 ps at SS (spread 92.5 ps); partitions' flops +0.9 to +5.2 ps (SS) and -0.4 to +4.8 ps (FF) from the top's mean, timed in context; port registers within 24.8 ps (SS) but 34.0 ps (FF), with placement estimates. On the placement of context_engine_place_23 the same stage left port registers 76.2 ps off at SS (context_engine_cts_4) | context_engine_cts_3, `make check-clock-top` on its database |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
 | code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (986 of 991) and 99.5% of branches (399 of 401); partition 100% of both (305 lines, 125 branches) | `make ci` on commit bbbbb54 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
@@ -68,7 +68,9 @@ under the memory channel's pins, where the hold buffers stood. With those
 pins spread over 400 um, the placement itself overflowed in the middle of
 the band (context_engine_place_22), because the two halves of the data
 word stood on either side of the clock pin. With that order fixed, the
-placement of context_engine_place_23 routes globally without overflow. The causes and figures are in
+placement of context_engine_place_23 routes globally without overflow,
+but the tree stage left its port registers 76.2 ps off the mean there
+(context_engine_cts_4). The causes and figures are in
 runs/context_engine_backend.rst, and open items with their figures stand in
 `signoff/pending`.
 
@@ -79,10 +81,12 @@ Known misses:
   22.6 ps after the tree (context_engine_cts_3). Their launch is a
   reference register's arrival with 5% derates on a 670 ps insertion and no
   common path, so setup and hold leave them almost no window.
-- After the tree of context_engine_cts_3 a trap skid port register lies
-  34.0 ps from the top's register mean at FF, over the 30 ps that the port
-  budgets allow. The tree stage moves port registers by their SS arrival
-  only.
+- The top's port registers are not yet within 30 ps of its register mean:
+  34.0 ps at FF after context_engine_cts_3, and 76.2 ps at SS after
+  context_engine_cts_4 on the placement with the final pin order, where the
+  distributor's and arbiter's data registers stand along 400 um below one
+  clock gate each. The tree stage moves port registers by their SS arrival
+  only, and within 40 um.
 - The top's own logic is 37,562 cells and 12,865 flops against the planned
   17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
   (doc/design_review.rst, items 13 to 21).
@@ -139,4 +143,7 @@ it (`$FLOW_HOME/platforms/asap7`).
 `THREADS` sets the thread count of every run (8 by default); results repeat
 exactly at a fixed count. The partition of simd_slice_route_6 took 67
 minutes in its route stage on eight threads and 56 minutes in its ECO stage
-on six. `signoff run` on it took 18 minutes on six threads and 32 minutes on four. The top's tree stage took 29 minutes on eight threads.
+on six. `signoff run` on it took 18 minutes on six threads and 32 minutes on four. On eight threads the top's global placement took 10 minutes, its
+detailed placement 3 minutes and its placement report 13 minutes
+(context_engine_place_23), and its tree stage 22 minutes
+(context_engine_cts_3). CI (`.ci/run`) took 21 minutes on six threads.
