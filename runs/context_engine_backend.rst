@@ -497,6 +497,23 @@ grew from 116 to 132 ps. That change was not traced. The tree of run 4 is
 not fit for routing, since the port budgets need the port registers within
 30 ps of the mean.
 
+Grouped by the clock gate or tap above them, the port registers of run 4
+at the stage's end lie this far from the register mean at SS (by hand, on
+the stage's database, placement estimates)::
+
+    u_restore_distributor.u_low_gate           256 registers  -76.2 to -25.8 ps
+    u_restore_distributor.u_high_gate          256 registers  -54.9 to +25.6 ps
+    u_write_arbiter.u_write_skid.u_out_gate    618 registers  -37.6 to  +9.7 ps
+    u_restore_distributor.u_spare_gate         515 registers  -31.9 to  -0.6 ps
+    u_trap_control.u_trap_skid.u_spare_gate     94 registers   +8.8 to +40.2 ps
+
+The distributor's low half comes early as a whole and its high half
+spreads over 80 ps, so both the trunk's offset for these gates and the
+spread below them are off. A second builder call for these wide nets,
+with insertion delays, stopped on CTS-0065. The builder without
+``-no_insertion_delay`` gave the same tree to the last digit, so that flag
+is not the cause.
+
 Next steps
 ----------
 
