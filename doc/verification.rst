@@ -423,7 +423,7 @@ Scan shift
 Flat timing
 -----------
 
-``flat_timing.tcl`` reads the top's and the partition's netlists in one sta session, reads the top's SPEF and the partition's SPEF onto each of the four instances (``read_spef -path``), and sources the top's SDC of one mode. It reports setup at SS and hold at SS and FF over the whole design and over the paths through a partition pin. The top's netlist and SPEF name the partition's pins as bus bits, so it reads copies in which each pin is named as the partition's own netlist names its port. Until both levels have a ``final.spef``, ``scripts/level_views.tcl`` gives the flow's placement estimate of each level's parasitics, and every figure is an estimate. The self-test slows every cell of one partition instance fourfold, and the setup slack across its boundary must be negative.
+``flat_timing.tcl`` reads the top's and the partition's netlists in one sta session, reads the top's SPEF and then the partition's SPEF onto each of the four instances (``read_spef -path``), and sources the top's SDC of one mode. It reports setup at SS and hold at SS and FF over the whole design and over the paths through a partition pin. The top's netlist and SPEF name the partition's pins as bus bits, so it reads copies in which each pin is named as the partition's own netlist names its port. Until both levels have a ``final.spef``, ``scripts/level_views.tcl`` gives the flow's placement estimate of each level's parasitics, and every figure is an estimate. Each corner gets a parasitic set of its own: the first read of a corner uses ``-corner`` and the others add to that set by ``-name``, because a read with ``-corner`` drops what earlier reads put in the set. The check fails when a SPEF line is not applied, when a SPEF net lacks its total capacitance in a corner or differs between corners, and when ``report_parasitic_annotation`` lists a loaded driver without parasitics. The self-test slows every cell of one partition instance fourfold, and the setup slack across its boundary must be negative.
 
 Floorplan figures
 -----------------
@@ -433,7 +433,7 @@ Floorplan figures
 Clock arrival at the boundary
 -----------------------------
 
-``clock_boundary.tcl`` takes a database after its tree, with propagated clocks at SS, and counts each register at the midpoint of its early and late arrival, as the flow's clock tree stage does. On the partition it reports each port register's offset from the mean over all registers, a port register being a flop whose D an input port reaches, or whose Q reaches an output port, through buffers only, and it reports the mean as the insertion. On the top it adds to each partition's clock pin arrival the insertion of the partition's timing view (the midpoint of its minimum and maximum clock tree paths) and compares the sum with the mean over the top's own registers. Sign-off also holds port registers to 30 ps on the final layout, and this check gives the figure at the tree stage and across the levels. The self-test puts six buffers ahead of one port register's clock pin.
+``clock_boundary.tcl`` takes a database after its tree, with propagated clocks at SS, and counts each register at the midpoint of its early and late arrival, as the flow's clock tree stage does. On the partition it reports each port register's offset from the mean over all registers, a port register being a flop whose D an input port reaches, or whose Q reaches an output port, through buffers only, and it reports the mean as the insertion. On the top it writes the top's netlist and parasitics and times them with the partition's own netlist and SPEF in one sta session, at SS and FF with parasitic sets read as in ``flat_timing.tcl``, and compares the mean over each partition's own flops with the mean over the top's own flops. The midpoint of the view's clock tree paths is not used, because those paths are an SRAM pin and the latest flop. Sign-off also holds port registers to 30 ps on the final layout, and this check gives the figure at the tree stage and across the levels. The self-test puts six buffers ahead of one port register's clock pin.
 
 Results
 -------

@@ -57,7 +57,7 @@ partition bench of its own.
 The partition is routed clean, repaired by the ECO stage and signed off:
 `signoff run` gave SIGNOFF PASS (simd_slice_route_6, runs/simd_slice_route.rst,
 28 checks in its latest run). The project's checks on it pass for scan shift
-and utilization, and fail for the clock insertion (255.2 ps against 150 ps).
+and utilization, and fail for the clock insertion (243.6 ps against 150 ps).
 
 The top has its own clock tree stage. On its latest run (context_engine_cts_3)
 each partition's flops arrive within 5.2 ps of the top's register mean,
