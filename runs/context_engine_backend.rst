@@ -509,7 +509,25 @@ the stage's database, placement estimates)::
 
 The distributor's low half comes early as a whole and its high half
 spreads over 80 ps, so both the trunk's offset for these gates and the
-spread below them are off. A second builder call for these wide nets,
+spread below them are off.
+
+A copy of the stage that printed the tree after each step of its timing
+repair showed where the register mean moved. The tree stood unchanged
+through the re-sourced constraints, the clock gate enable step and
+``repair_design``, and setup repair then changed it::
+
+    after repair_design:  mean 672.6, 605.2 to 721.4, port registers within 46.7
+    after setup repair:   mean 642.9, 565.5 to 706.7, port registers within 77.4
+
+Setup repair therefore resizes or swaps cells of the clock tree. Holding
+every cell that drives a clock net (2,167 of them) with ``setDoNotTouch``
+stopped ``repair_design`` on a clock gate's scan enable pin::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_lds_staging.u_queue.g_entry\[1\].u_entry_gate.u_icg/SE' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_en_group_250
+
+That try is not kept. The next one holds the tree's buffers but not the
+clock gates. A second builder call for these wide nets,
 with insertion delays, stopped on CTS-0065. The builder without
 ``-no_insertion_delay`` gave the same tree to the last digit, so that flag
 is not the cause.
@@ -521,7 +539,9 @@ Next steps
   400 um (the arbiter's and the distributor's data registers), for example
   with a tap per group of port registers along the band, and move port
   registers by their arrival at both corners.
-- Trace the change of the register mean during the timing repair of run 4.
+- Keep setup repair off the tree's buffers (not the clock gates, whose
+  scan enable pins repair_design buffers), which moved the register mean
+  by 30 ps in run 4.
 - The trap inputs into the trap skid have almost no window between setup
   and hold (RTL candidate in the README).
 - Then route, ECO, GDS and sign-off of the top.
