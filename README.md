@@ -86,7 +86,8 @@ Known misses:
   context_engine_cts_4 on the placement with the final pin order, where the
   distributor's and arbiter's data registers stand along 400 um below one
   clock gate each. The tree stage moves port registers by their SS arrival
-  only, and within 40 um.
+  only, and within 40 um, and its setup repair changes the tree (the
+  register mean moved by 30 ps in context_engine_cts_4).
 - The top's own logic is 37,562 cells and 12,865 flops against the planned
   17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
   (doc/design_review.rst, items 13 to 21).
