@@ -13,7 +13,7 @@ BACKEND_TCL := flow/common/corners.tcl flow/common/constraints.tcl flow/common/s
 # The ECO stage adds TT, at which sign-off judges the slew at clock pins.
 ECO_ENV := TYPICAL_LIB_FILES="$(TT_LIBS)"
 
-.PHONY: slice-cts slice-route slice-eco slice-gds slice-final slice-signoff top-cts top-route top-eco top-gds top-final top-signoff signoff
+.PHONY: slice-cts slice-route slice-eco slice-gds slice-final slice-signoff top-cts top-groute top-route top-eco top-gds top-final top-signoff signoff
 
 # PARTITION
 slice-cts: $(FF_LIBS)
@@ -66,9 +66,16 @@ top-cts: $(FF_LIBS)
 	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/cts.tcl -- $(OPENROAD) flow/context_engine/cts.tcl
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
 
-top-route: top-cts
-	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) route $(TOP_BUILD)/cts.odb $(TOP_VIEWS) \
-	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/route.tcl -- $(OPENROAD) flow/context_engine/route.tcl
+# Repairs, the global route and the gate for detailed routing, then the
+# detailed route from the saved global route.
+top-groute: top-cts
+	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) groute $(TOP_BUILD)/cts.odb $(TOP_VIEWS) \
+	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/groute.tcl -- $(OPENROAD) flow/context_engine/groute.tcl
+	@cat $(TOP_BUILD)/reports/route_groute_summary.txt
+
+top-route: top-groute
+	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) route $(TOP_BUILD)/route_global.odb \
+	  flow/common/corners.tcl flow/common/layer_adjust.tcl flow/context_engine/route.tcl -- $(OPENROAD) flow/context_engine/route.tcl
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
 top-eco: top-route $(TT_LIBS)
