@@ -150,7 +150,7 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make model` | the Murphi models of the notification order and the save-issue pipeline (outside CI, about four minutes) |
 | `make slice`, `make top` | the flow of each level through placement, one checkpoint a stage, under `build/` |
 | `make slice-cts slice-route slice-eco slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), the ECO stage on the extracted routing with fill, GDS, final reports and its views for the top |
-| `make top-cts top-route top-eco top-gds top-final` | the same for the top, on the routed partition's views |
+| `make top-cts top-groute top-route top-eco top-gds top-final` | the same for the top, on the routed partition's views, with its global route (repairs, global routing and the gate for detailed routing) a stage of its own |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's checks |
 | `make checks` | the project's own checks: scan shift through every chain, flat timing across the levels, utilization, SLVT share, channel widths and clock arrival at the partition boundary |
 
