@@ -807,8 +807,83 @@ port registers at SS / FF   52.4 / 54.4    51.9 / 51.7 ps
 
 The worst setup endpoints are a trap control register
 (``collector_base[41]``, -50.1 ps) and the distributor's low-half gate
-enable (-44.7 ps). Antenna repair and detailed routing had started when
-these records were written; their result is not recorded here.
+enable (-44.7 ps).
+
+The detailed route stage then ran from the saved global route (the route
+stage is now split in two: ``groute`` writes ``route_global.odb`` and
+``route`` reads it with its guides; the database of this run was stamped as
+the ``groute`` stage's output, since its script is the first part of the
+former route script unchanged). On eight threads it took 87 minutes,
+7.7 of them in pin access, and ended with no DRC violation and no antenna
+violation after nine iterations (23,590 violations after the first). Timed with
+OpenRCX parasitics of the routed database at the start of the ECO stage::
+
+    routed: setup_wns_ss_ps -90.8
+    routed: setup_tns_ss_ps -3560.3
+    routed: hold_wns_ss_ps -23.4
+    routed: hold_wns_ff_ps -51.2
+    routed: setup_endpoints_failing 401
+    routed: hold_endpoints_failing 2281
+    routed: slew_violations_ss 129
+    routed: clock_slew_tt_ps 108.3
+    routed: clock_pins_over_slew_limit 30
+    routed: port_offset_ss_ps 55.0
+
+Setup TNS is a fifth of the global route's (-3,560 against -19,158 ps),
+but its worst path is worse: the distributor's ``beat_data[121]`` into
+port 0's restore skid (-90.8 ps) launches 84 ps later than it captures,
+the distributor's low-half gate tree against the restore skid's gate tree,
+and a NAND2x1 drives the band's long wire with a 247 ps slew. Hold misses
+are the memory read data into the distributor (-51.2 ps at FF) and the trap
+inputs into the trap skid (-38.2 ps): the input ports' narrow window.
+
+ECO stage on the routed top (context_engine_eco_1 to _3)
+--------------------------------------------------------
+
+The top's ECO stage on the routed database of context_engine_route_8,
+eight threads:
+
+- eco_1 stopped on its first clock driver resize (ODB-0368: the tree
+  stage holds every tree buffer with dont-touch). The top's ECO script now
+  lifts the hold for that one resize and sets it again.
+- eco_2 stopped in its first setup pass (GRT-0703, no segment at a pin's
+  position): removing a buffer merges the global routes of two nets, and on
+  routes loaded from the routed database's guides that merge failed. Setup
+  repair at the top now removes no buffers, and a last setup pass follows
+  hold repair.
+- eco_3 repaired on the extracted parasitics (placement estimates for the
+  changed nets)::
+
+      repair_design:  226 slew violations, 254 buffers in 220 nets, 39 resized
+      setup:          -90.8 ps (399 endpoints) to -8.7 ps (73), 769 resized, 3 buffers
+      hold:           2,690 endpoints, -51.2 ps to -12.6 ps at FF, 214 hold buffers
+      setup again:    -8.7 ps (73 endpoints), 4 resized
+
+  The worst setup and hold endpoints left are the partitions' register file
+  read data pins (``u_slice0/rf_rd_data[127]`` setup, ``u_slice2/rf_rd_data[404]``
+  hold): input ports that run straight into a partition, with the
+  specification's 590 ps budget on one side and a zero minimum delay on
+  the other. The stage counted 3,721 cells added, where the repairs report
+  471 buffers; the difference is not yet explained. 8,164 nets lost their
+  wires for rerouting. Detailed routing reached 617 violations after its
+  second iteration (9,212 after the first), then stopped in the third on a
+  pin without an access point (DRT-1231, the D pin of
+  ``u_restore_distributor.spare_data[413]_reg``). The stage removed that
+  net's wires and routed again from the first iteration: 9,801 and 1,207
+  violations, then DRT-1231 again in the third iteration (the SE pin of
+  ``u_write_arbiter.u_write_skid.out_data[526]_reg``, on a scan enable
+  net). Each attempt took about 50 minutes on eight threads, and the stage
+  was stopped in its third attempt. The ECO stage therefore has no result
+  on the top yet.
+
+The routed top without the ECO stage's repairs (context_engine_final_1)
+----------------------------------------------------------------------
+
+So that the routed top is timed and signed off once as it stands, the ECO
+stage ran with its repairs left out (``ECO_REPAIR=0``,
+``flow/context_engine/eco_norepair.tcl``) in a build folder of its own,
+``build/context_engine_noeco``, on six threads: no cell or net changes, fill,
+the final database and DEF, then GDS and the final reports.
 
 Next steps
 ----------

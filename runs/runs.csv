@@ -46,4 +46,7 @@ context_engine_route_5,context_engine,route stage of route_4 on cts_6; stopped i
 context_engine_route_6,context_engine,global route on cts_6 without overflow; hold repair on the global routes stopped,not recorded,not recorded,-52.9,0,not run,not recorded
 context_engine_route_7,context_engine,global route on cts_6 without overflow; stopped at the gate before detailed routing,-204.9,-101586.1,-52.9,0,not run,11364
 context_engine_cts_7,context_engine,clock tree trial with clock wires estimated as M4 (not kept),-20.8,-70.8,-26.0,not run,not run,10965
-context_engine_route_8,context_engine,global route on cts_6 with signals on M2 to M8; gate passed; detailed routing not recorded,-50.1,-19158.4,-27.6,0,not recorded,11363
+context_engine_route_8,context_engine,detailed route on cts_6 with signals on M2 to M8 (extracted at the ECO stage's start),-90.8,-3560.3,-51.2,0,0,11363
+context_engine_eco_1,context_engine,ECO stage on route_8; stopped on a held tree buffer's resize (ODB-0368),-90.8,-3560.3,-51.2,0,not run,11363
+context_engine_eco_2,context_engine,ECO stage on route_8; stopped in setup repair on a buffer removal (GRT-0703),-90.8,-3560.3,-51.2,0,not run,11363
+context_engine_eco_3,context_engine,ECO stage on route_8; repaired before rerouting (estimates; TNS is the repair's endpoint figure); detailed routing stopped twice on DRT-1231 and the stage was stopped,-8.7,-220.9,-12.6,0,not recorded,not recorded

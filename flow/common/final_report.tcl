@@ -39,8 +39,16 @@ stage_summary final_$mode core_clk
 if {$mode ne "func"} { exit }
 
 # POWER GRID
+# A level without supply ports (the top, which chip integration feeds from
+# its bumps onto the top straps) is checked without terminals, and says so.
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $reports/final_grid_$net.rpt
+  set terminals [llength [[[ord::get_db_block] findNet $net] getBTerms]]
+  if {$terminals} {
+    check_power_grid -net $net -error_file $reports/final_grid_$net.rpt
+  } else {
+    puts "power grid: $net has no supply port, checked without terminals"
+    check_power_grid -net $net -dont_require_terminals -error_file $reports/final_grid_$net.rpt
+  }
 }
 
 # PICTURE

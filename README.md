@@ -11,7 +11,7 @@ with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 
 ![simd_slice after detailed routing (simd_slice_route_6)](runs/simd_slice_routed.png)
 
-![context_engine after detailed placement (context_engine_place_21)](runs/context_engine_placed.png)
+![context_engine after detailed routing (context_engine_final_1)](runs/context_engine_routed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), with the
 interface in `doc/interface.rst` and the review of the plan in
@@ -29,9 +29,9 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | after the top's own clock tree on the final placement: setup -40.6 ps, hold +5.7 ps at SS and -22.9 ps at FF (memory read data into the restore distributor), with placement estimates. On its global routes, setup -204.9 ps and hold -52.9 ps at FF; not detail-routed | context_engine_cts_6, context_engine_route_7, runs/context_engine_backend.rst |
+| core clock, top | as above | detail-routed, with OpenRCX parasitics: setup -90.8 ps (TNS -3,560 ps, 401 endpoints), hold -23.4 ps at SS and -51.2 ps at FF (2,281 endpoints; memory read data into the restore distributor). The ECO stage's repairs brought this to setup -8.7 ps and hold -12.6 ps at FF before rerouting (context_engine_eco_3), but its detailed routing stopped on pins without access points and has no result | context_engine_route_8, context_engine_eco_3, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | as above | not detail-routed. Global route without overflow at placement (context_engine_place_23) and after the tree (context_engine_route_3, _6 and _7), but with signals on M2 to M7 the global routes' parasitics fail the stage's setup gate (-204.9 ps against -80 ps), so detailed routing did not start; with M8 open to signals the global route passes that gate at -50.1 ps with no overflow (context_engine_route_8); its detailed routing is not yet recorded. Earlier: overflow left after 49 passes under the unspread memory pins (context_engine_route_1) | context_engine_route_7, context_engine_route_8, runs/context_engine_backend.rst |
+| routing, top | as above | overflow 0, 0 DRC and 0 antenna violations after detailed routing with signals on M2 to M8 (context_engine_route_8). With signals on M2 to M7 the global routes' parasitics had failed the stage's setup gate (-204.9 ps against -80 ps, context_engine_route_7) | context_engine_route_8, runs/context_engine_backend.rst |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
 | top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6) | context_engine_cts_6, context_engine_route_7 |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
@@ -59,29 +59,27 @@ The partition is routed clean, repaired by the ECO stage and signed off:
 28 checks in its latest run). The project's checks on it pass for scan shift
 and utilization, and fail for the clock insertion (243.6 ps against 150 ps).
 
-The top has its own clock tree stage and routes globally without overflow
-on the final placement (context_engine_place_23), but it has no detailed
-route, GDS or sign-off yet. Its tree now holds its buffers during timing
-repair, which had moved the register mean by 30 ps, and builds no
-non-default rules (context_engine_cts_6: setup -40.6 ps, port registers
-48.2 ps off the mean, with placement estimates). Repair with the global
-routes' parasitics proved too slow at the top's size, so the route stage
-repairs on placement estimates and then routes globally once. On those
-global routes the clock arrives 82 ps later than estimated and the long
-data wires along the band read like M2 wires, so setup fell to -204.9 ps
-and the stage's gate stopped it before detailed routing
-(context_engine_route_7). With M8 open to signals, a global route of the
-same database took 3 minutes instead of 13 and read setup -48.8 ps, so the
-top's route and ECO stages now route signals on M2 to M8. On them the
-global route passes the stage's gate at setup -50.1 ps and hold -27.6 ps
-at FF (context_engine_route_8); its detailed routing is not yet recorded. The causes and figures are in
-runs/context_engine_backend.rst, and open items with their figures stand in
-`signoff/pending`.
+The top is detail-routed with no overflow, DRC or antenna violation
+(context_engine_route_8: its tree of context_engine_cts_6, held during
+repair; signals on M2 to M8, which took the global route's parasitics from
+setup -204.9 ps on M2 to M7 to -50.1 ps; 87 minutes of detailed routing on
+eight threads). Extracted, it misses setup by 90.8 ps and hold at FF by
+51.2 ps. Its ECO stage repaired that to setup -8.7 ps and hold -12.6 ps
+before rerouting, but detailed routing of the changed nets stopped twice on
+pins without access points (context_engine_eco_3), so the ECO stage has no
+result yet. The routed top without the ECO's repairs was filled, streamed
+to GDS and run through `signoff` whole, in both modes
+(context_engine_final_1, `make top-final TOP_BUILD=build/context_engine_noeco
+ECO_REPAIR=0`), to see every class of violation once. The causes and
+figures are in runs/context_engine_backend.rst, and open items with their
+figures stand in `signoff/pending`.
 
 Known misses:
 
-- The top is not detail-routed: on its global routes setup is -204.9 ps
-  and hold -52.9 ps at FF (context_engine_route_7, see above).
+- The top's ECO stage has no result: detailed routing of its changed nets
+  stops on pins without access points (DRT-1231, context_engine_eco_3). The
+  routed top without it misses setup by 90.8 ps and hold at FF by 51.2 ps
+  (context_engine_route_8, extracted).
 - At the top the input ports miss hold at FF after the tree: the memory
   read data into the restore distributor by 22.9 ps (context_engine_cts_6),
   the trap inputs into the trap skid by 22.6 ps on the earlier placement
@@ -161,6 +159,9 @@ on six. `signoff run` on it took 18 minutes on six threads and 32 minutes on fou
 detailed placement 3 minutes and its placement report 13 minutes
 (context_engine_place_23), its tree stage 22 minutes
 (context_engine_cts_3; 23 minutes on six threads for context_engine_cts_6),
-and its route stage 39 minutes up to its gate before detailed routing, 19 of
-them in global routing (context_engine_route_7). CI (`.ci/run`) took 18 to
+its route stage 39 minutes up to its gate before detailed routing, 19 of
+them in global routing, with signals on M2 to M7 (context_engine_route_7),
+and its detailed route stage 87 minutes with signals on M2 to M8
+(context_engine_route_8). Each attempt at detailed routing in its ECO stage
+took about 50 minutes (context_engine_eco_3). CI (`.ci/run`) took 18 to
 22 minutes on six threads.
