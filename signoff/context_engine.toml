@@ -38,10 +38,26 @@ gds = "$slice_build/final.gds"
 lib = { slow = "$slice_build/views/simd_slice_SS.lib", fast = "$slice_build/views/simd_slice_FF.lib", typical = "$slice_build/views/simd_slice_TT.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice0/scan_in[0]" = 0, "u_slice0/scan_in[1]" = 0, "u_slice0/scan_in[2]" = 0, "u_slice0/scan_in[3]" = 0, "u_slice1/scan_in[0]" = 0, "u_slice1/scan_in[1]" = 0, "u_slice1/scan_in[2]" = 0, "u_slice1/scan_in[3]" = 0, "u_slice2/scan_in[0]" = 0, "u_slice2/scan_in[1]" = 0, "u_slice2/scan_in[2]" = 0, "u_slice2/scan_in[3]" = 0, "u_slice3/scan_in[0]" = 0, "u_slice3/scan_in[1]" = 0, "u_slice3/scan_in[2]" = 0, "u_slice3/scan_in[3]" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and chains stitched by location after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after floorplan and chains stitched by location after global placement; the RTL ties scan_out low. The stitching also rewires each partition's scan inputs into the top's chains; with scan_en low the partition's scan multiplexers ignore them (the partition's own equiv and rtl checks, with scan_en held low), so they are held low here as well"
+
+# Address bits that the interface fixes (Interface, port tables)
+[[allow]]
+what = "constant_output"
+names = ["lds_rd_addr[0]", "lds_rd_addr[1]", "lds_rd_addr[2]", "lds_rd_addr[3]", "lds_rd_addr[4]",
+         "lds_wr_addr[0]", "lds_wr_addr[1]", "lds_wr_addr[2]", "lds_wr_addr[3]", "lds_wr_addr[4]",
+         "mem_rd_addr[0]", "mem_rd_addr[1]", "mem_rd_addr[2]", "mem_rd_addr[3]", "mem_rd_addr[4]", "mem_rd_addr[5]",
+         "mem_wr_addr[0]", "mem_wr_addr[1]", "mem_wr_addr[2]", "mem_wr_addr[3]", "mem_wr_addr[4]", "mem_wr_addr[5]"]
+reason = "LDS addresses are 32-byte aligned and memory addresses have their low 6 bits zero, as the interface states; these bits are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["trap_base[0]", "trap_base[1]", "trap_base[2]", "trap_base[3]", "trap_base[4]", "trap_base[5]",
+         "trap_lds_base[0]", "trap_lds_base[1]", "trap_lds_base[2]", "trap_lds_base[3]", "trap_lds_base[4]", "trap_lds_base[5]",
+         "trap_lds_size[0]", "trap_lds_size[1]", "trap_lds_size[2]", "trap_lds_size[3]", "trap_lds_size[4]", "trap_lds_size[5]"]
+reason = "the interface has the trap buffer's low 6 address bits ignored, the LDS base 64-byte aligned and the LDS size a multiple of 64, so these bits are not read"
 
 # Ring node handshake between ring_clk and core_clk
 [[crossing]]
