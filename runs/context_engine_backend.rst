@@ -885,12 +885,58 @@ stage ran with its repairs left out (``ECO_REPAIR=0``,
 ``build/context_engine_noeco``, on six threads: no cell or net changes, fill,
 the final database and DEF, then GDS and the final reports.
 
+Its final report (OpenROAD, OpenRCX parasitics, functional mode)::
+
+    setup_wns_ss_ps -90.8
+    setup_tns_ss_ps -22913.0
+    hold_wns_ss_ps -23.4
+    hold_wns_ff_ps -33.3
+    clock_mean_ss_ps 699.6
+    clock_skew_ss_ps 129.0
+    port_offset_ss_ps 55.0
+    port_offset_ff_ps 50.8
+    cells 70894
+    utilization_pct 49.5
+
+The final report's power grid check first stopped on the top (PSM-0025:
+VDD has no terminals), since the top has no supply ports; it now checks a
+level without them with ``-dont_require_terminals`` and says so, and both
+nets are in one piece. The picture ``runs/context_engine_routed.png`` is
+this run's (``reports/final.png``).
+
+``signoff run signoff/context_engine.toml -D build=build/context_engine_noeco
+-j 8`` (both modes, every corner) on this database. Its verdicts as printed
+when these records were written:
+
+- PASS: lock, size, design, bench (16 runs), coverage, gatesim (24 runs),
+  mutants (survivors listed as notes, within the bars).
+- FAIL structure: 22 constant outputs (the low address bits of
+  ``lds_rd_addr``, ``lds_wr_addr``, ``mem_rd_addr`` and ``mem_wr_addr``)
+  and 18 unread inputs (the low 6 bits of ``trap_base``, ``trap_lds_base``
+  and ``trap_lds_size``), which the interface fixes. With ``[[allow]]``
+  entries for them, ``--only structure`` on the same database passed.
+- FAIL equiv and rtl: the 16 ``scan_in`` pins of the partitions, which the
+  scan stitching rewires into the top's chains, differed from the
+  synthesised netlist and the RTL, and rtl also listed 36 registers of the
+  write arbiter's channel skid. With those pins held low in the functional
+  comparison (``[[inserted]]``), ``--only equiv`` and ``--only rtl`` on the
+  same database passed, the 36 registers included.
+- Timing at FF (functional): hold -33.3 ps, equal to the final report's.
+  The worst slew is 497 ps against 320 ps, on the constant-low net that one
+  tie cell drives to the 22 buffers of the constant address outputs along
+  the die's edges: the flow splits no tie net.
+
 Next steps
 ----------
 
-- Finish the route of the top with signals on M2 to M8
-  (context_engine_route_8 passed its gate at setup -50.1 ps), then the ECO
-  stage, GDS, final reports, sign-off and the project's checks on it.
+- The ECO stage's detailed route: pins without access points stop it
+  (DRT-1231) after its cells are legalized next to the routed ones. Route
+  the changed nets with their pin access computed after legalization, or
+  remove every wire and keep the guides, and then sign off the repaired
+  top.
+- One tie cell for each constant output, or the tie nets split, so that the
+  constant address outputs meet the slew limit.
+- Supply ports on the top's straps for chip integration: the top has none.
 - If the long band crossings still miss setup on the routed top, put
   registers on them (the save skids to the write arbiter, the distributor
   to the restore skids; an RTL change with the route's report as its
@@ -900,4 +946,3 @@ Next steps
   need the enable registered near each copy.
 - Hold at the input ports (memory read data into the distributor, trap
   inputs into the trap skid) has almost no window at the top.
-- Then detailed route, ECO, GDS, final reports and sign-off of the top.

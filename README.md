@@ -33,7 +33,7 @@ figures.
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
 | routing, top | as above | overflow 0, 0 DRC and 0 antenna violations after detailed routing with signals on M2 to M8 (context_engine_route_8). With signals on M2 to M7 the global routes' parasitics had failed the stage's setup gate (-204.9 ps against -80 ps, context_engine_route_7) | context_engine_route_8, runs/context_engine_backend.rst |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
-| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6) | context_engine_cts_6, context_engine_route_7 |
+| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6) | context_engine_cts_6, context_engine_route_7 |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
 | code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (986 of 991) and 99.5% of branches (399 of 401); partition 100% of both (305 lines, 125 branches) | `make ci` on commit bbbbb54 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
@@ -41,7 +41,7 @@ figures.
 | partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage (about 4,900 hold buffers) | simd_slice_route_6 |
 | top's own cells | about 17,000 | 37,562 logic cells, 12,865 flops (2.2 times the plan), measured by CI on the RTL of context_engine_place_21 | `scripts/size_check.py` |
 | partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
-| SLVT share | at most 32% of cells | 5.36% (partition, routed), 3.2% (top, after its tree) | simd_slice_route_6, context_engine_cts_6 |
+| SLVT share | at most 32% of cells | 5.36% (partition, routed), 4.4% (top, routed; the final report's count) | simd_slice_route_6, context_engine_final_1 |
 | static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW; top not run | simd_slice_route_6 |
 | DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck); top not run | simd_slice_route_6 |
 
