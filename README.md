@@ -70,7 +70,11 @@ pins without access points (context_engine_eco_3), so the ECO stage has no
 result yet. The routed top without the ECO's repairs was filled, streamed
 to GDS and run through `signoff` whole, in both modes
 (context_engine_final_1, `make top-final TOP_BUILD=build/context_engine_noeco
-ECO_REPAIR=0`), to see every class of violation once. The causes and
+ECO_REPAIR=0`), to see every class of violation once. Its final report reads setup -90.8 ps and hold -33.3 ps at FF. Lock, size, design, bench,
+coverage, gatesim and mutants pass in that run, and structure, equiv and
+rtl pass in runs of their own with the configuration that answers their
+failures there; the rest of that run is not recorded yet. The project's scan shift and figures
+checks pass on it. The causes and
 figures are in runs/context_engine_backend.rst, and open items with their
 figures stand in `signoff/pending`.
 
