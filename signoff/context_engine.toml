@@ -62,15 +62,15 @@ reason = "the interface has the trap buffer's low 6 address bits ignored, the LD
 # Ring node handshake between ring_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+from = ["u_ring_node.request_reg", "u_ring_node.acknowledge_reg"]
 reason = "request and acknowledge of the four-phase handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.hold_index", "u_ring_node.hold_write", "u_ring_node.hold_data"]
+from = ["u_ring_node.hold_index[*]_reg", "u_ring_node.hold_write_reg", "u_ring_node.hold_data[*]_reg"]
 reason = "ring-side access held still while the request is high; the core side loads from it only on accept, which follows the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.core_holding"]
+from = ["u_ring_node.core_holding[*]_reg"]
 reason = "core-side result held still while the acknowledge is high; the ring side sends it only once the synchronized acknowledge is high"
