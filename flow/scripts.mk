@@ -65,8 +65,11 @@ FLAT_ROUTED = $(and $(wildcard $(TOP_BUILD)/final.spef),$(wildcard $(SLICE_BUILD
 FLAT_SPEFS ?= $(if $(FLAT_ROUTED),context_engine=$(TOP_BUILD)/final.spef simd_slice=$(SLICE_BUILD)/final.spef,context_engine=$(FLAT_BUILD)/context_engine.spef simd_slice=$(FLAT_BUILD)/simd_slice.spef)
 FLAT_PARASITICS ?= $(if $(FLAT_ROUTED),extracted after routing,placement estimate)
 FLAT_ESTIMATE = $(if $(FLAT_ROUTED),0,1)
+# The partitions' done_wave is not read at the top, since trap control keeps
+# the wave in its record (Top units and pipelines, Slice ports).
 FLAT_ENV = \
   FLAT_TOP=context_engine \
+  FLAT_UNUSED_OUTPUTS=done_wave \
   FLAT_NETLISTS="$(FLAT_BUILD)/context_engine.v $(FLAT_BUILD)/simd_slice.v" \
   FLAT_SPEFS="$(FLAT_SPEFS)" \
   FLAT_PARASITICS="$(FLAT_PARASITICS)" \

@@ -150,20 +150,34 @@ if {[catch {
 
   # BOUNDARY PINS
   # A block pin whose net at the top reaches no other pin or port is open, and
-  # every path through it is missing from the figures below.
+  # every path through it is missing from the figures below. FLAT_UNUSED_OUTPUTS
+  # names block outputs that the top's specification leaves unread (by port
+  # name, without the bit): a path into such a pin ends there in the design
+  # too, so it is counted and named, not failed. An open input always fails.
+  set unused_outputs [setting FLAT_UNUSED_OUTPUTS none]
+  if {$unused_outputs eq "none"} { set unused_outputs {} }
   set boundary {}
   foreach block $blocks {
     set open {}
+    set unused 0
     set pins [get_pins [get_full_name $block]/*]
     foreach pin $pins {
       lappend boundary $pin
       set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "NULL"} { set net "" }
       if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [get_ports -quiet -of_objects $net] ne "")} continue
-      lappend open [get_property $pin direction]
+      set direction [get_property $pin direction]
+      set port [string range [get_full_name $pin] [string length "[get_full_name $block]/"] end]
+      regsub {\\?\[\d+\\?\]$} $port "" port
+      if {$direction eq "output" && $port in $unused_outputs} {
+        incr unused
+        continue
+      }
+      lappend open $direction
     }
     set inputs [llength [lsearch -all $open input]]
     set outputs [expr {[llength $open] - $inputs}]
-    lappend notes "[get_full_name $block] ([get_property $block ref_name]): [llength $pins] pins, $inputs inputs and $outputs outputs open at the top"
+    lappend notes "[get_full_name $block] ([get_property $block ref_name]): [llength $pins] pins, $inputs inputs and $outputs outputs open at the top, $unused outputs unread by specification ([join $unused_outputs {, }])"
     if {[llength $open]} { fail "[get_full_name $block] has $inputs input and $outputs output pins open at the top" }
   }
 
@@ -234,16 +248,46 @@ if {[catch {
       lassign $read scope path
       if {![dict exists $totals $path]} {
         set file [open $path]
-        dict set totals $path [regexp -all -inline -line {^\*D_NET\s+(\S+)\s+(\S+)} [read $file]]
+        set text [read $file]
         close $file
+        # An extractor's SPEF names nets by index (*D_NET *12), from the
+        # name map at its head: each index is replaced by its name.
+        set nets [regexp -all -inline -line {^\*D_NET\s+(\S+)\s+(\S+)} $text]
+        set start [string first "\n*NAME_MAP" $text]
+        if {$start >= 0} {
+          set end [string length $text]
+          foreach section {PORTS POWER_NETS GROUND_NETS D_NET} {
+            set at [string first "\n*$section" $text [expr {$start + 1}]]
+            if {$at >= 0 && $at < $end} { set end $at }
+          }
+          set map {}
+          foreach {match index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)\s*$} [string range $text $start $end]] {
+            dict set map $index $name
+          }
+          set named {}
+          foreach {match name total} $nets {
+            if {[regexp {^\*(\d+)$} $name -> index]} {
+              if {![dict exists $map $index]} { error "$path: $name is not in its name map" }
+              set name [dict get $map $index]
+            }
+            lappend named $match $name $total
+          }
+          set nets $named
+        }
+        unset text
+        dict set totals $path $nets
       }
       set prefix [expr {$scope eq "" ? "" : "$scope/"}]
       foreach {match name total} [dict get $totals $path] {
+        # The SPEF escapes every special character of a name (g_port\[0\]\.x);
+        # sta's names keep only the escaped brackets.
+        regsub -all {\\([^][])} $name {\1} name
         set net [get_nets -quiet $prefix$name]
         if {$net eq ""} {
           lappend short "$prefix$name (no such net)"
           continue
         }
+        if {[llength $net] > 1} { error "the SPEF net $prefix$name names [llength $net] nets" }
         set caps [lmap corner {ss ff} {expr {[$net wire_capacitance [sta::find_scene $corner] max] * 1e15}}]
         lassign $caps slow fast
         if {min($slow, $fast) < $total * 0.999 - 1e-4} {
@@ -284,7 +328,8 @@ if {[catch {
           if {$pin eq "NULL"} { error "the annotation report names $name, which is no pin" }
           set net [get_nets -quiet -of_objects $pin]
         }
-        if {$net eq ""} continue
+        # An unconnected output reads as the net NULL.
+        if {$net eq "" || $net eq "NULL"} continue
         if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
           lappend bare $name
         }

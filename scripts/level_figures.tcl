@@ -52,7 +52,10 @@ if {[catch {
       if {[$master getType] ne "CORE" || ![regexp {^(\w+)_ASAP7_75t_(L|R)$} [$master getName] -> base]} continue
       if {[incr index] % 5 >= 2} continue
       set twin [$db findMaster ${base}_ASAP7_75t_SL]
-      if {$twin ne "NULL"} { $inst swapMaster $twin }
+      if {$twin eq "NULL"} continue
+      # The tree holds its buffers with dont-touch; this session writes nothing.
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
     }
     if {[llength $partitions] > 1} {
       set moved [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions] 0]
