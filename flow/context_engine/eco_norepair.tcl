@@ -6,6 +6,7 @@
 # signs off the routed top as it stands while the ECO stage's own repairs
 # are worked on. It runs in a build folder of its own:
 #   make top-final TOP_BUILD=build/context_engine_noeco ECO_REPAIR=0
+set ::eco_norepair 1
 proc repair_design {args} { puts "repair_design left out (ECO_REPAIR=0)" }
 proc repair_timing {args} { puts "repair_timing $args left out (ECO_REPAIR=0)" }
 proc replace_cell {args} { puts "replace_cell $args left out (ECO_REPAIR=0)"; return 0 }
