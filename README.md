@@ -32,7 +32,7 @@ figures.
 | core clock, top | as above | detail-routed, with OpenRCX parasitics: setup -90.8 ps (TNS -3,560 ps, 401 endpoints), hold -23.4 ps at SS and -51.2 ps at FF (2,281 endpoints; memory read data into the restore distributor). The ECO stage's repairs brought this to setup -8.7 ps and hold -12.6 ps at FF before rerouting (context_engine_eco_3), but its detailed routing stopped on pins without access points and has no result | context_engine_route_8, context_engine_eco_3, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
 | routing, top | as above | overflow 0, 0 DRC and 0 antenna violations after detailed routing with signals on M2 to M8 (context_engine_route_8). With signals on M2 to M7 the global routes' parasitics had failed the stage's setup gate (-204.9 ps against -80 ps, context_engine_route_7) | context_engine_route_8, runs/context_engine_backend.rst |
-| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers within 16.9 ps (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
+| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers -8.0 to +25.0 ps from their mean (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
 | top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6) | context_engine_cts_6, context_engine_route_7 |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
 | code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (986 of 991) and 99.5% of branches (399 of 401); partition 100% of both (305 lines, 125 branches) | `make ci` on commit bbbbb54 |
