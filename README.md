@@ -29,12 +29,12 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | detail-routed, with OpenRCX parasitics: setup -90.8 ps (TNS -3,560 ps, 401 endpoints), hold -23.4 ps at SS and -51.2 ps at FF (2,281 endpoints; memory read data into the restore distributor). The ECO stage's repairs brought this to setup -8.7 ps and hold -12.6 ps at FF before rerouting (context_engine_eco_3), but its detailed routing stopped on pins without access points and has no result | context_engine_route_8, context_engine_eco_3, runs/context_engine_backend.rst |
+| core clock, top | as above | after the ECO stage, with OpenRCX parasitics: setup -58.0 ps at SS (TNS -812 ps, 118 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold +8.9 ps at SS and -11.3 ps at FF (395 endpoints; register file read data into partition 2). Without the ECO's repairs, `signoff` reads setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1) | context_engine_eco_7, context_engine_final_1, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | as above | overflow 0, 0 DRC and 0 antenna violations after detailed routing with signals on M2 to M8 (context_engine_route_8). With signals on M2 to M7 the global routes' parasitics had failed the stage's setup gate (-204.9 ps against -80 ps, context_engine_route_7) | context_engine_route_8, runs/context_engine_backend.rst |
+| routing, top | as above | overflow 0, 0 DRC and 0 antenna violations after detailed routing with signals on M2 to M8 (context_engine_route_8), and again after the ECO stage routed the whole top from its guides (context_engine_eco_7). `signoff`'s drc finds 76 markers of M8.S.5 near the north edge on the routed top without the ECO (context_engine_final_1) | context_engine_route_8, context_engine_eco_7, context_engine_final_1 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers -8.0 to +25.0 ps from their mean (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
 | top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6) | context_engine_cts_6, context_engine_route_7 |
-| max slew | 320 ps | no pin over at SS, TT or FF in the partition | simd_slice_route_6 |
+| max slew | 320 ps | no pin over at SS, TT or FF in the partition (simd_slice_route_6). Top: 497 ps at FF on the one tie net of the constant address outputs (`signoff`, context_engine_final_1); after the ECO stage, with a tie cell for each, 3 pins over at SS on its own extraction (context_engine_eco_7) | simd_slice_route_6, context_engine_final_1, context_engine_eco_7 |
 | code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (986 of 991) and 99.5% of branches (399 of 401); partition 100% of both (305 lines, 125 branches) | `make ci` on commit bbbbb54 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles | `make model`, bench assertion |
@@ -42,8 +42,8 @@ figures.
 | top's own cells | about 17,000 | 37,562 logic cells, 12,865 flops (2.2 times the plan), measured by CI on the RTL of context_engine_place_21 | `scripts/size_check.py` |
 | partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
 | SLVT share | at most 32% of cells | 5.36% (partition, routed), 4.4% (top, routed; the final report's count) | simd_slice_route_6, context_engine_final_1 |
-| static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW; top not run | simd_slice_route_6 |
-| DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck); top not run | simd_slice_route_6 |
+| static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW (simd_slice_route_6); top: see Status | simd_slice_route_6 |
+| DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck). Top: lvs passes; drc fails on 76 markers of M8.S.5 on 424 of 2,120 windows | simd_slice_route_6, context_engine_final_1 |
 
 ## Status
 
@@ -61,29 +61,32 @@ and utilization, and fail for the clock insertion (243.6 ps against 150 ps).
 
 The top is detail-routed with no overflow, DRC or antenna violation
 (context_engine_route_8: its tree of context_engine_cts_6, held during
-repair; signals on M2 to M8, which took the global route's parasitics from
-setup -204.9 ps on M2 to M7 to -50.1 ps; 87 minutes of detailed routing on
-eight threads). Extracted, it misses setup by 90.8 ps and hold at FF by
-51.2 ps. Its ECO stage repaired that to setup -8.7 ps and hold -12.6 ps
-before rerouting, but detailed routing of the changed nets stopped twice on
-pins without access points (context_engine_eco_3), so the ECO stage has no
-result yet. The routed top without the ECO's repairs was filled, streamed
-to GDS and run through `signoff` whole, in both modes
-(context_engine_final_1, `make top-final TOP_BUILD=build/context_engine_noeco
-ECO_REPAIR=0`), to see every class of violation once. Its final report reads setup -90.8 ps and hold -33.3 ps at FF. Lock, size, design, bench,
-coverage, gatesim and mutants pass in that run, and structure, equiv and
-rtl pass in runs of their own with the configuration that answers their
-failures there; the rest of that run is not recorded yet. The project's scan shift and figures
-checks pass on it. The causes and
-figures are in runs/context_engine_backend.rst, and open items with their
-figures stand in `signoff/pending`.
+repair; signals on M2 to M8; 87 minutes of detailed routing on eight
+threads). Extracted, it missed setup by 90.8 ps and hold at FF by
+51.2 ps. Its ECO stage repairs on the extracted routing, gives each
+constant output a tie cell of its own and routes the whole top again from
+its guides, since partial reroutes stopped on pins without access points
+(DRT-1231). It routed clean (context_engine_eco_7) and reads setup
+-58.0 ps and hold -11.3 ps at FF on its own extraction; that database is
+not yet signed off. The routed top without the ECO's repairs was filled,
+streamed to GDS and run through `signoff` whole, in both modes, at every
+corner (context_engine_final_1, `make top-final
+TOP_BUILD=build/context_engine_noeco ECO_REPAIR=0`), to see every class of
+violation once; its verdicts are in runs/context_engine_backend.rst, and
+each failure stands in `signoff/pending` with its figure. The project's
+checks on it pass for scan shift (17 chains), figures (SLVT 4.40%,
+channels 4.67 to 5.18 um) and the clock boundary, and flat timing across
+both levels, with both levels' extracted SPEF, reads setup -90.8 ps and
+hold -40.9 ps at FF.
 
 Known misses:
 
-- The top's ECO stage has no result: detailed routing of its changed nets
-  stops on pins without access points (DRT-1231, context_engine_eco_3). The
-  routed top without it misses setup by 90.8 ps and hold at FF by 51.2 ps
-  (context_engine_route_8, extracted).
+- The top misses timing after its ECO stage (context_engine_eco_7,
+  extracted): setup by 58.0 ps, on a trap control register that drives
+  about 190 loads into the collector and on the trap inputs into the trap
+  skid's input multiplexer, and hold at FF by 11.3 ps on the register file
+  read data into partition 2. `signoff` has signed off only the routed top
+  without the ECO's repairs (context_engine_final_1).
 - At the top the input ports miss hold at FF after the tree: the memory
   read data into the restore distributor by 22.9 ps (context_engine_cts_6),
   the trap inputs into the trap skid by 22.6 ps on the earlier placement
@@ -103,11 +106,12 @@ Known misses:
   (doc/design_review.rst, items 13 to 21).
 - The partition's clock insertion is 243.6 ps against the 150 ps target
   (196.9 ps without the driving cell that its SDC puts on the clock port).
-- Flat timing on the top's tree database (context_engine_cts_3, placement
-  estimates) fails setup by 16.7 ps and hold at FF by 17.8 ps, and lists
-  the partitions' `done_wave` outputs as open. Figures of this check before
-  that run were wrong: it had parasitics on one partition only, now fixed
-  and guarded.
+- Flat timing across both routed levels (context_engine_final_1 and
+  simd_slice_route_6, extracted) fails setup by 90.8 ps (40.4 ps across
+  the boundary, register file read data into the partitions) and hold at
+  FF by 40.9 ps (the partitions' save data into the top's save skids).
+  The partitions' `done_wave` outputs are unread at the top by
+  specification, and the check names them so.
 - The bench does not cover 32,767 outstanding write beats or a wrap of the
   16-bit completion counters, does not send a `mem_wr_done` with nothing
   outstanding, and checks only that `trap_done_valid` is not early, not its
@@ -122,19 +126,31 @@ The RTL is frozen at commit 7d8744d, the RTL of every top placement and
 tree since context_engine_place_21. The partition's RTL has not changed since
 simd_slice_route_6 was built from it. A later RTL change needs a reason
 from a report, a review or a failing test, and its commit names it. This
-pass leaves three candidates, none made yet:
+pass leaves these candidates, none made yet, each with the report that
+calls for it:
 
-- The input ports into the trap skid and the restore distributor pass a
-  multiplexer before their first register, and their setup and hold leave
-  almost no window at the top (runs/context_engine_backend.rst).
+- The trap inputs pass the trap skid's input multiplexer before their
+  first register, and after the top's ECO stage they miss setup by up to
+  31.6 ps (`trap_base`, `trap_lds_base`, `trap_lds_size`,
+  `trap_sgpr_count`; context_engine_eco_7, `reports/eco_final_setup.rpt`).
+  The memory read data into the restore distributor has the same
+  structure, and misses hold at FF by 33.3 ps without the ECO
+  (context_engine_final_1).
+- One trap control register, which synthesis left without an RTL name
+  (`_60677_`), drives about 190 loads of the collector's
+  `collector_pairs` and `collector_base` registers through three
+  BUFx24 wire buffers, and misses setup by 58.0 ps after the ECO stage
+  (context_engine_eco_7). Copies of that register near its loads are the
+  candidate.
 - The longest crossings of the top's band (the save skids into the write
-  arbiter's skid, the restore distributor into the restore skids) run
-  about 300 to 400 um in one cycle, and on global routes they miss setup
-  by up to 204.9 ps (context_engine_route_7). A register stage on them is
-  one of the candidates in runs/context_engine_backend.rst, Next steps.
-- Each partition's `done_wave` output drives nothing at the top, which
-  tracks completion in the trap control, and flat timing lists the four
-  pins of each partition as open.
+  arbiter's skid, the restore distributor into the restore skids) run about
+  300 to 400 um in one cycle. After the ECO stage the first misses setup by
+  18.4 ps (context_engine_eco_7); without it the second missed by 90.8 ps
+  (context_engine_final_1). A register stage on them is the candidate.
+
+Each partition's `done_wave` output is unread at the top by
+specification (trap control keeps the wave in its record), so it is no
+candidate; flat timing names those pins as unread.
 
 ## Tools
 
@@ -166,6 +182,7 @@ detailed placement 3 minutes and its placement report 13 minutes
 its route stage 39 minutes up to its gate before detailed routing, 19 of
 them in global routing, with signals on M2 to M7 (context_engine_route_7),
 and its detailed route stage 87 minutes with signals on M2 to M8
-(context_engine_route_8). Each attempt at detailed routing in its ECO stage
-took about 50 minutes (context_engine_eco_3). CI (`.ci/run`) took 18 to
+(context_engine_route_8). Its ECO stage took 119 minutes on eight threads, 87 of them in
+detailed routing of the whole top from the guides, with a peak of 20 GB
+(context_engine_eco_7). CI (`.ci/run`) took 18 to
 22 minutes on six threads.
