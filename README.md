@@ -11,7 +11,7 @@ with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 
 ![simd_slice after detailed routing (simd_slice_route_6)](runs/simd_slice_routed.png)
 
-![context_engine after detailed routing (context_engine_final_1)](runs/context_engine_routed.png)
+![context_engine after detailed routing and its ECO stage (context_engine_final_2)](runs/context_engine_routed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), with the
 interface in `doc/interface.rst` and the review of the plan in
