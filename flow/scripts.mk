@@ -43,9 +43,11 @@ check-clock-slice: $(SS_LIBS)
 	env $(SLICE_SCRIPT_ENV) CLOCK_ODB=$(SLICE_DB) CLOCK_SPEF=$(SLICE_CLOCK_SPEF) $(OPENROAD) scripts/clock_boundary.tcl
 
 # The top's check times the partitions in context, from the netlist that
-# check-views-slice writes and the partition's routed SPEF.
+# check-views-slice writes and the partition's routed SPEF, and the routed
+# top with its own extraction.
+TOP_CLOCK_SPEF = $(if $(filter $(TOP_BUILD)/final.odb,$(TOP_DB)),$(TOP_BUILD)/final.spef)
 check-clock-top: check-views-slice $(SS_LIBS) $(FF_LIBS)
-	env $(TOP_SCRIPT_ENV) CLOCK_ODB=$(TOP_DB) FAST_LIB_FILES="$(FF_LIBS)" CLOCK_BUILD=$(CHECK_BUILD)/clock_boundary \
+	env $(TOP_SCRIPT_ENV) CLOCK_ODB=$(TOP_DB) CLOCK_SPEF=$(TOP_CLOCK_SPEF) FAST_LIB_FILES="$(FF_LIBS)" CLOCK_BUILD=$(CHECK_BUILD)/clock_boundary \
 	  CLOCK_PARTITION_NETLIST=$(FLAT_BUILD)/simd_slice.v CLOCK_PARTITION_SPEF=$(SLICE_BUILD)/final.spef \
 	  CLOCK_PARTITION_LIBS="$(SLICE_MACRO_SS)" $(OPENROAD) scripts/clock_boundary.tcl
 

@@ -55,4 +55,4 @@ context_engine_eco_4,context_engine,ECO stage on route_8; tie split and routing 
 context_engine_eco_5,context_engine,ECO stage on route_8; stopped in repair_design on EST-0104 (tie cells added after the estimates),-90.8,-3560.3,-51.2,0,not run,11363
 context_engine_eco_6,context_engine,ECO stage on route_8; repaired; detailed routing from the guides stopped for lack of memory in its first iteration,-90.8,-3560.3,-51.2,0,not run,not recorded
 context_engine_eco_7,context_engine,ECO stage on route_8; repaired with one tie cell per load and routed whole from the guides (extracted),-58.0,-811.5,-11.3,0,0,not recorded
-context_engine_final_2,context_engine,eco_7 streamed to GDS; final report (OpenROAD with per-corner SPEF),-58.0,-17632.5,-2.8,0,0,11660
+context_engine_final_2,context_engine,eco_7 streamed to GDS; final report and signoff slack and electrical,-58.0,-17632.5,-2.8,0,0,11660

@@ -29,7 +29,7 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | after the ECO stage, with OpenRCX parasitics: setup -58.0 ps at SS (TNS -812 ps, 118 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold +8.9 ps at SS and -11.3 ps at FF (395 endpoints; register file read data into partition 2). Without the ECO's repairs, `signoff` reads setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1) | context_engine_eco_7, context_engine_final_1, runs/context_engine_backend.rst |
+| core clock, top | as above | after the ECO stage, `signoff` slack: setup -58.0 ps at SS (1,824 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold -2.8 ps at FF (3 endpoints); the ECO stage's own extraction read hold -11.3 ps at FF. Without the ECO's repairs, `signoff` read setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1) | context_engine_final_2 (`signoff run --only slack,electrical`), context_engine_final_1, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
 | routing, top | as above | overflow 0, 0 DRC and 0 antenna violations after detailed routing with signals on M2 to M8 (context_engine_route_8), and again after the ECO stage routed the whole top from its guides (context_engine_eco_7). `signoff`'s drc finds 76 markers of M8.S.5 near the north edge on the routed top without the ECO (context_engine_final_1) | context_engine_route_8, context_engine_eco_7, context_engine_final_1 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers -8.0 to +25.0 ps from their mean (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
@@ -66,16 +66,20 @@ threads). Extracted, it missed setup by 90.8 ps and hold at FF by
 51.2 ps. Its ECO stage repairs on the extracted routing, gives each
 constant output a tie cell of its own and routes the whole top again from
 its guides, since partial reroutes stopped on pins without access points
-(DRT-1231). It routed clean (context_engine_eco_7) and reads setup
--58.0 ps and hold -11.3 ps at FF on its own extraction; that database is
-not yet signed off. The routed top without the ECO's repairs was filled,
+(DRT-1231). It routed clean (context_engine_eco_7), and on its GDS
+(context_engine_final_2) `signoff`'s slack and electrical checks read
+setup -58.0 ps, hold -2.8 ps at FF and 3 pins over the slew limit; the
+rest of `signoff` has not run on it yet. The routed top without the ECO's repairs was filled,
 streamed to GDS and run through `signoff` whole, in both modes, at every
 corner (context_engine_final_1, `make top-final
 TOP_BUILD=build/context_engine_noeco ECO_REPAIR=0`), to see every class of
 violation once; its verdicts are in runs/context_engine_backend.rst, and
 each failure stands in `signoff/pending` with its figure. The project's
-checks on it pass for scan shift (17 chains), figures (SLVT 4.40%,
-channels 4.67 to 5.18 um) and the clock boundary, and flat timing across
+checks on it pass for scan shift (17 chains) and figures (SLVT 4.40%,
+channels 4.67 to 5.18 um). The clock boundary check, now with the routed
+top's own extraction, fails on the repaired top: partition 0's flops
+arrive 38.6 ps before the top's register mean at SS, against 30 ps
+(context_engine_final_2). Flat timing across
 both levels, with both levels' extracted SPEF, reads setup -90.8 ps and
 hold -40.9 ps at FF.
 
@@ -85,8 +89,9 @@ Known misses:
   extracted): setup by 58.0 ps, on a trap control register that drives
   about 190 loads into the collector and on the trap inputs into the trap
   skid's input multiplexer, and hold at FF by 11.3 ps on the register file
-  read data into partition 2. `signoff` has signed off only the routed top
-  without the ECO's repairs (context_engine_final_1).
+  read data into partition 2 (-2.8 ps at FF in `signoff`, context_engine_final_2).
+  `signoff` has run whole only on the routed top without the ECO's repairs
+  (context_engine_final_1).
 - At the top the input ports miss hold at FF after the tree: the memory
   read data into the restore distributor by 22.9 ps (context_engine_cts_6),
   the trap inputs into the trap skid by 22.6 ps on the earlier placement
