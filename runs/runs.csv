@@ -50,7 +50,7 @@ context_engine_route_8,context_engine,detailed route on cts_6 with signals on M2
 context_engine_eco_1,context_engine,ECO stage on route_8; stopped on a held tree buffer's resize (ODB-0368),-90.8,-3560.3,-51.2,0,not run,11363
 context_engine_eco_2,context_engine,ECO stage on route_8; stopped in setup repair on a buffer removal (GRT-0703),-90.8,-3560.3,-51.2,0,not run,11363
 context_engine_eco_3,context_engine,ECO stage on route_8; repaired before rerouting (estimates; TNS is the repair's endpoint figure); detailed routing stopped twice on DRT-1231 and the stage was stopped,-8.7,-220.9,-12.6,0,not recorded,not recorded
-context_engine_final_1,context_engine,route_8 filled and streamed without the ECO's repairs (ECO_REPAIR=0); final report and signoff run,-90.8,-22913.0,-33.3,0,0,11363
+context_engine_final_1,context_engine,route_8 filled and streamed without the ECO's repairs (ECO_REPAIR=0); final report and whole signoff run (SIGNOFF FAIL: 22 passed),-90.8,-22913.0,-33.3,0,0,11363
 context_engine_eco_4,context_engine,ECO stage on route_8; tie split and routing from the guides left out by a wrong test; stopped by hand in detailed routing,-90.8,-3560.3,-51.2,0,not run,11363
 context_engine_eco_5,context_engine,ECO stage on route_8; stopped in repair_design on EST-0104 (tie cells added after the estimates),-90.8,-3560.3,-51.2,0,not run,11363
 context_engine_eco_6,context_engine,ECO stage on route_8; repaired; detailed routing from the guides stopped for lack of memory in its first iteration,-90.8,-3560.3,-51.2,0,not run,not recorded
