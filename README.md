@@ -197,5 +197,6 @@ them in global routing, with signals on M2 to M7 (context_engine_route_7),
 and its detailed route stage 87 minutes with signals on M2 to M8
 (context_engine_route_8). Its ECO stage took 119 minutes on eight threads, 87 of them in
 detailed routing of the whole top from the guides, with a peak of 20 GB
-(context_engine_eco_7). CI (`.ci/run`) took 18 to
-22 minutes on six threads.
+(context_engine_eco_7). `signoff run` on the routed top took 307 minutes
+on four jobs, about four hours of it in drc (context_engine_final_1). CI
+(`.ci/run`) took 18 to 22 minutes on six threads.
