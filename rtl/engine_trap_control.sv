@@ -121,12 +121,16 @@ module engine_trap_control (
 
   logic         collector_pending;
   logic [1:0]   collector_next;
+  logic [3:0]   collector_select;
+  trap_record_t collector_record;
   logic         collector_launch;
   logic         collector_flush_valid;
   logic [1:0]   collector_flush_simd;
   logic [1:0]   collector_current;
   logic         lds_pending;
   logic [1:0]   lds_next;
+  logic [3:0]   lds_select;
+  trap_record_t lds_record;
   logic         lds_launch;
   logic         lds_flush_valid;
   logic [1:0]   lds_flush_simd;
@@ -322,26 +326,39 @@ module engine_trap_control (
   // its last beat leaves on the write channel, which can come after the
   // collector has moved on, so saves wait in a second queue for that beat.
   engine_trap_order u_collector_order (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (accept),
-    .push_simd  (head_simd),
-    .pop        (collector_launch),
-    .head_valid (collector_pending),
-    .head_simd  (collector_next)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (accept),
+    .push_simd   (head_simd),
+    .pop         (collector_launch),
+    .head_valid  (collector_pending),
+    .head_simd   (collector_next),
+    .head_select (collector_select)
   );
+
+  always_comb begin
+    collector_record = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (collector_select[s]) begin
+        collector_record = collector_record | record[s];
+      end
+    end
+  end
 
   assign collector_launch = collector_pending && !collector_busy && !collector_start;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   engine_trap_order u_collector_flush (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (collector_launch && !record[collector_next].restore),
-    .push_simd  (collector_next),
-    .pop        (stream_flushed[4]),
-    .head_valid (collector_flush_valid),
-    .head_simd  (collector_flush_simd)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (collector_launch && !collector_record.restore),
+    .push_simd   (collector_next),
+    .pop         (stream_flushed[4]),
+    .head_valid  (collector_flush_valid),
+    .head_simd   (collector_flush_simd),
+    .head_select ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,10 +371,10 @@ module engine_trap_control (
   always_ff @(posedge clk) begin
     if (collector_launch) begin
       collector_current <= collector_next;
-      collector_restore <= record[collector_next].restore;
-      collector_wave <= record[collector_next].wave;
-      collector_pairs <= record[collector_next].pairs;
-      collector_base <= record[collector_next].base;
+      collector_restore <= collector_record.restore;
+      collector_wave <= collector_record.wave;
+      collector_pairs <= collector_record.pairs;
+      collector_base <= collector_record.base;
     end
   end
 
@@ -366,26 +383,39 @@ module engine_trap_control (
   // LDS ORDER
   // Traps without LDS skip the LDS staging.
   engine_trap_order u_lds_order (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (accept && (head_lds_beats != 11'd0)),
-    .push_simd  (head_simd),
-    .pop        (lds_launch),
-    .head_valid (lds_pending),
-    .head_simd  (lds_next)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (accept && (head_lds_beats != 11'd0)),
+    .push_simd   (head_simd),
+    .pop         (lds_launch),
+    .head_valid  (lds_pending),
+    .head_simd   (lds_next),
+    .head_select (lds_select)
   );
+
+  always_comb begin
+    lds_record = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (lds_select[s]) begin
+        lds_record = lds_record | record[s];
+      end
+    end
+  end
 
   assign lds_launch = lds_pending && !lds_busy && !lds_start;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   engine_trap_order u_lds_flush (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (lds_launch && !record[lds_next].restore),
-    .push_simd  (lds_next),
-    .pop        (stream_flushed[5]),
-    .head_valid (lds_flush_valid),
-    .head_simd  (lds_flush_simd)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (lds_launch && !lds_record.restore),
+    .push_simd   (lds_next),
+    .pop         (stream_flushed[5]),
+    .head_valid  (lds_flush_valid),
+    .head_simd   (lds_flush_simd),
+    .head_select ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,11 +428,11 @@ module engine_trap_control (
   always_ff @(posedge clk) begin
     if (lds_launch) begin
       lds_current <= lds_next;
-      lds_restore <= record[lds_next].restore;
-      lds_base <= record[lds_next].lds_base;
-      lds_beats <= record[lds_next].lds_beats;
-      lds_trap_base <= record[lds_next].base;
-      lds_vgpr_count <= record[lds_next].vgpr_count;
+      lds_restore <= lds_record.restore;
+      lds_base <= lds_record.lds_base;
+      lds_beats <= lds_record.lds_beats;
+      lds_trap_base <= lds_record.base;
+      lds_vgpr_count <= lds_record.vgpr_count;
     end
   end
 
