@@ -144,7 +144,7 @@ top-synth: $(SS_LIBS)
 top-floorplan: top-synth
 	@$(if $(TOP_PARTITION_STEP),$(MAKE) --no-print-directory $(TOP_PARTITION_STEP))
 	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) floorplan $(TOP_BUILD)/synth.v \
-	  $(SLICE_BUILD)/model/simd_slice.lef $(SLICE_BUILD)/model/simd_slice_SS.lib \
+	  $(SLICE_BUILD)/views/simd_slice.lef $(SLICE_BUILD)/views/simd_slice_SS.lib \
 	  $(COMMON_TCL) flow/common/views.tcl flow/common/scan.tcl flow/context_engine/outline.tcl flow/context_engine/floorplan.tcl \
 	  -- $(OPENROAD) flow/context_engine/floorplan.tcl
 
@@ -165,17 +165,17 @@ top-pdn: top-taps
 	  flow/context_engine/pdn.tcl -- $(OPENROAD) flow/context_engine/pdn.tcl
 
 top-global: top-pdn
-	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) global $(TOP_BUILD)/pdn.odb $(SLICE_BUILD)/model/simd_slice_SS.lib \
+	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) global $(TOP_BUILD)/pdn.odb $(SLICE_BUILD)/views/simd_slice_SS.lib \
 	  $(COMMON_TCL) $(TOP_SDC) flow/common/scan.tcl flow/common/port_flops.tcl flow/context_engine/outline.tcl flow/context_engine/anchors.tcl flow/context_engine/scan_chains.tcl \
 	  flow/context_engine/spread.tcl flow/context_engine/place_global.tcl -- $(OPENROAD) flow/context_engine/place_global.tcl
 
 top-place: top-global
-	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) place $(TOP_BUILD)/global.odb $(SLICE_BUILD)/model/simd_slice_SS.lib \
+	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) place $(TOP_BUILD)/global.odb $(SLICE_BUILD)/views/simd_slice_SS.lib \
 	  $(COMMON_TCL) $(TOP_SDC) flow/common/scan.tcl flow/context_engine/spread.tcl flow/context_engine/place_detail.tcl \
 	  -- $(OPENROAD) flow/context_engine/place_detail.tcl
 
 top-report: top-place
-	@env $(TOP_ENV) $(PLACE_ENV) QT_QPA_PLATFORM=offscreen $(STAGE) $(TOP_BUILD) report $(TOP_BUILD)/placed.odb $(SLICE_BUILD)/model/simd_slice_SS.lib \
+	@env $(TOP_ENV) $(PLACE_ENV) QT_QPA_PLATFORM=offscreen $(STAGE) $(TOP_BUILD) report $(TOP_BUILD)/placed.odb $(SLICE_BUILD)/views/simd_slice_SS.lib \
 	  $(COMMON_TCL) flow/common/layer_adjust.tcl flow/common/report_placed.tcl -- $(OPENROAD) flow/common/report_placed.tcl
 	@cat $(TOP_BUILD)/reports/placed_summary.txt
 

@@ -16,7 +16,7 @@ ECO_ENV := TYPICAL_LIB_FILES="$(TT_LIBS)"
 .PHONY: slice-cts slice-route slice-eco slice-gds slice-final slice-signoff top-cts top-groute top-route top-eco top-gds top-final top-signoff signoff
 
 # PARTITION
-slice-cts: $(FF_LIBS)
+slice-cts: slice-place $(FF_LIBS)
 	@env $(SLICE_ENV) $(BACKEND_ENV) $(STAGE) $(SLICE_BUILD) cts $(SLICE_BUILD)/placed.odb \
 	  $(BACKEND_TCL) $(SLICE_SDC) flow/common/cts.tcl -- $(OPENROAD) flow/common/cts.tcl
 	@cat $(SLICE_BUILD)/reports/cts_summary.txt

@@ -2,14 +2,15 @@
 TOP_BUILD := build/context_engine
 TOP_RTL := $(shell if [ -f design.json ]; then python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"; else ls rtl/*.sv; fi)
 TOP_SDC := constraints/context_engine.func.sdc
-TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_BUILD)/model/simd_slice.lef
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(SLICE_BUILD)/views/simd_slice.lef
 TOP_SRAM_LIBS := $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_128x64.lib
 # The partition is a black box at the top, but its SRAM wrapper is read with the rest.
 TOP_SYNTH_LIBS := $(TOP_SRAM_LIBS) $(KIT_LIB)/fakeram7_64x256.lib
-TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(SLICE_BUILD)/model/simd_slice_SS.lib
-# Left empty on the command line, the top is placed on the partition views
-# already in SLICE_BUILD/model instead of rebuilding the partition.
-TOP_PARTITION_STEP ?= slice-model
+TOP_MACRO_LIBS := $(TOP_SRAM_LIBS) $(SLICE_BUILD)/views/simd_slice_SS.lib
+# The top is placed and routed on the routed partition's abstract and views,
+# which sign-off reads too. Left empty on the command line, the top uses the
+# views already in SLICE_BUILD/views instead of rebuilding the partition.
+TOP_PARTITION_STEP ?= slice-views
 
 # Global placement is timing driven once the scan enable and the reset are
 # grouped by place (the top's own place_global.tcl). Before that its

@@ -8,13 +8,12 @@
 # read over the estimates as before, the router still records each changed
 # net and routes it at the end, and the stage's closing extraction times
 # the result. The partition's stage is left as it is, since its routed and
-# signed-off database came from it. Signals route up to M8, as in the
-# top's route stage.
-set ::env(MAX_ROUTING_LAYER) M8
+# signed-off database came from it.
 rename estimate_parasitics estimate_parasitics_from
 proc estimate_parasitics {args} {
   if {$args eq "-global_routing"} {
     split_tie_cells
+    balance_partition_clocks
     puts "estimate_parasitics: placement estimates for the nets that the repair changes"
     set args -placement
   }
@@ -71,6 +70,74 @@ proc split_tie_cells {} {
     puts "repair_tie_fanout $library/$master/$pin"
     repair_tie_fanout -separation 0.5 $library/$master/$pin
   }
+}
+# PARTITION CLOCK PINS
+# The tree stage brings each partition's clock pin ahead of the top's
+# register mean by the partition's insertion, on placement estimates. Routed
+# and extracted, the west partitions' branch came out faster than estimated:
+# partition 0's registers arrived 38.6 ps and partition 1's 18.3 ps before
+# the top's mean at SS (context_engine_final_2). On the extracted routing,
+# a partition more than a pad early by its views gets one more pad buffer in
+# front of its pin, beside the tree stage's pads. The views put the
+# partitions 7 to 20 ps earlier than flat timing does on the same
+# extraction (-50.2, -38.1, +4.4 and -6.9 ps, against -38.6, -18.3, +12.1
+# and +0.3 ps), because the insertion was measured without a driver on the
+# clock port, so a pad's worth early by the views is about centred. A pad
+# adds 22 to 24 ps there. The new nets are short and are timed without
+# wires until the estimates.
+proc partition_arrival {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk $corner]} { error "no core_clk arrival at [get_full_name $pin]" }
+  return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+proc partition_offsets {} {
+  set mean [dict get [register_arrival core_clk ss] mean]
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm core_clk]
+    set file_name $::env(PARTITION_BUILD)/views/[[$inst getMaster] getName]_SS.insertion
+    set channel [open $file_name]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^core_clk (\S+)$} $text -> insertion]} { error "$file_name gives no insertion for core_clk" }
+    dict set offsets [$inst getName] [expr {[partition_arrival $iterm ss] + $insertion - $mean}]
+  }
+  return $offsets
+}
+proc balance_partition_clocks {} {
+  if {[info exists ::partition_clocks_balanced] || [info exists ::eco_norepair]} return
+  set ::partition_clocks_balanced 1
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set pad_delay 24.0
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set early 0
+    dict for {name offset} [partition_offsets] {
+      puts [format "partition clock: %s %+.1f ps from the top's register mean at SS" $name $offset]
+      if {$offset >= -$pad_delay} continue
+      incr early
+      set iterm [[$block findInst $name] findITerm core_clk]
+      set driver ""
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} { set driver [$load getInst] }
+      }
+      set input [$iterm getNet]
+      set output [odb::dbNet_create $block clknet_eco_pad_[incr added]]
+      $output setSigType CLOCK
+      set pad [odb::dbInst_create $block $master clkbuf_eco_pad_$added]
+      $pad setLocation {*}[$driver getLocation]
+      $pad setPlacementStatus PLACED
+      $iterm disconnect
+      [$pad findITerm A] connect $input
+      [$pad findITerm Y] connect $output
+      $iterm connect $output
+    }
+    if {!$early} break
+  }
+  puts "partition clock pads added: $added"
 }
 # DETAILED ROUTE FROM THE GUIDES
 # With only the changed nets' wires removed, detailed routing of the top

@@ -3,20 +3,6 @@
 # detailed routing. The detailed route stage (route.tcl) reads its database;
 # a route that fails the gate is kept as route_global_failed.odb.
 
-# SIGNALS ON M8
-# The band's buses run 400 um along it on the horizontal layers. With M2 to
-# M7, the global route needed 11 extra congestion passes, and its
-# parasitics read far worse than the placement estimates, as if the long
-# wires ran on M2 (context_engine_route_7: setup -204.9 ps). With M8 open
-# to signals, a global route of the same database took 3 minutes and no
-# extra passes, and read setup -48.8 ps, against -277.0 ps for a route
-# with M2 to M7 (judges j3 and j0 of runs/context_engine_backend.rst, on
-# four and three threads). M8 carries the supply mesh's straps
-# (1.6 um every 25 um), which the router avoids. The kit's RC settings give
-# M8 no resistance: it gets the extraction rules' 8.4e-3, and M7's
-# capacitance. The judge kept the clock on M4 to M7; here the clock may use
-# M8 as well. The top's ECO stage routes on the same layers.
-set ::env(MAX_ROUTING_LAYER) M8
 source flow/common/corners.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -28,7 +14,6 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/common/layer_adjust.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 
 # MACRO PIN TRACKS
 # A macro flipped north to south puts its pins off the kit's tracks when its
@@ -133,6 +118,54 @@ tee -file $reports/route_groute.rpt "global_route -congestion_iterations 50 \
   -congestion_report_file $reports/route_congestion.rpt -verbose"
 set overflow [route_overflow $reports/route_groute.rpt]
 
+# REPAIR ON THE GLOBAL ROUTES
+# Long wires of the band read far slower on their global routes than on the
+# placement estimates that the repairs above used, and with signals on M2
+# to M7 the worst missed setup by 166.4 ps (a global route of the repaired
+# database of context_engine_route_8). The global routes' parasitics are
+# written out and read back over placement estimates, so that a net that
+# the repair changes is estimated from placement while every other net
+# keeps its route's parasitics, and the router routes the changed nets at
+# the end. Buffers stay in, as a removal merges two nets' routes (GRT-0703).
+estimate_parasitics -global_routing -spef_file $build/route_global.spef
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner ss > $reports/route_groute_first_setup.rpt
+puts [format "global route before repair: setup %.1f ps, hold %.1f ps at FF" \
+  [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/route_global_$corner.spef
+}
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 14 -max_utilization 70 -max_buffer_percent 40
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+
+# Unchanged cells are locked for the legalisation, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells [$inst getName]]} continue
+  if {[lindex [dict get $cells [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+tee -file $reports/route_groute_incremental.rpt {global_route -end_incremental -verbose}
+set overflow [expr {max($overflow, [route_overflow $reports/route_groute_incremental.rpt])}]
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 -corner ss > $reports/route_groute_setup.rpt
@@ -151,12 +184,8 @@ write_db $build/route_global.odb
 # setup nearly met. The input ports launch at a reference register's
 # arrival with 5% derates and no common path, so setup and hold leave them
 # a narrow window at the top, and up to 80 ps of setup is left to the ECO
-# stage on the extracted routing. Hold is not gated here: on the global
-# routes it read 20 to 50 ps worse than on placement estimates, and
-# repairing it on the global routes' parasitics had the router rerun for
-# every hold buffer (RepairHold::makeHoldDelay under
-# GlobalRouter::updateDirtyRoutes), 1,633 endpoints in context_engine_route_6.
-# The ECO stage repairs it on the extracted routing.
+# stage on the extracted routing. Hold is not gated: the ECO stage repairs
+# what remains of it on the extracted routing.
 set setup [sta::worst_slack -max -corner ss]
 set hold [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
 puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]

@@ -1,14 +1,12 @@
 # DETAILED ROUTE STAGE OF THE TOP
 # Starts from the global route stage's database (groute.tcl), whose route
-# guides are kept in it, with signals on M2 to M8 as there.
-set ::env(MAX_ROUTING_LAYER) M8
+# guides are kept in it.
 source flow/common/corners.tcl
 read_db $build/route_global.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 source flow/common/layer_adjust.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 
 # ANTENNAS
 repair_antennas -iterations 5
