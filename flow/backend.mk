@@ -61,7 +61,7 @@ TOP_VIEWS := $(SLICE_BUILD)/views/simd_slice_SS.lib $(SLICE_BUILD)/views/simd_sl
 TOP_INSERTIONS := $(SLICE_BUILD)/views/simd_slice_SS.insertion $(SLICE_BUILD)/views/simd_slice_FF.insertion
 TOP_ECO_ENV := TYPICAL_MACRO_LIB_FILES="$(TOP_SRAM_LIBS) $(SLICE_BUILD)/views/simd_slice_TT.lib"
 
-top-cts: $(FF_LIBS)
+top-cts: top-place $(FF_LIBS)
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) cts $(TOP_BUILD)/placed.odb $(TOP_VIEWS) $(TOP_INSERTIONS) \
 	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/cts.tcl -- $(OPENROAD) flow/context_engine/cts.tcl
 	@cat $(TOP_BUILD)/reports/cts_summary.txt

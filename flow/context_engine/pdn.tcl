@@ -9,16 +9,20 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails and M5/M6 straps in the top's own rows, M7 straps over everything,
-# and the M8/M9 mesh that the bumps feed. Cut pitches keep the V6 and V8
-# arrays at the deck's spacing.
-define_pdn_grid -name core
+# and the M8/M9 mesh that the bumps feed. The M9 straps are the top's supply
+# pins. Cut pitches keep the V6 and V8 arrays at the deck's spacing.
+# Static drop was 4.8% against the top's 2% with M7 at a 10.8 um pitch and
+# 1.6 um M8/M9 straps at 25 um (context_engine_final_1). M7 now joins every
+# partition M6 pin each 5.4 um, and M8/M9 are nearly as wide as the kit
+# allows (2 um), at a pitch that divides the feed points' 50 um.
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.225 -pitch 6.25 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.225 -pitch 6.25 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
