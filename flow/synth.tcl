@@ -30,8 +30,11 @@ select -set port_flops o:* %ci2 t:*dff* %i
 setattr -set keep 1 @port_flops
 # The reset distribution flops and the copies of the delayed engine_ready
 # are equal by design, one at each destination, so that no such net crosses
-# the block in one cycle.
-select -set kept w:u_reset.top_rst_n w:u_reset.slice?_rst_n %u w:u_notify.ready_delayed %u w:u_state_collector.input_enable %u w:u_lds_staging.input_enable %u %ci1 t:*dff* %i
+# the block in one cycle. Trap control keeps its own copy of the LDS start
+# pulse for the launch test: with one flop, its inverter went to the LDS
+# staging and the launch test took a 500 um round trip (context_engine_cts_8,
+# setup -143.2 ps).
+select -set kept w:u_reset.top_rst_n w:u_reset.slice?_rst_n %u w:u_notify.ready_delayed %u w:u_state_collector.input_enable %u w:u_lds_staging.input_enable %u w:u_trap_control.lds_start w:u_trap_control.lds_started %u %u %ci1 t:*dff* %i
 setattr -set keep 1 @kept
 synth -top $design -flatten -noabc -run coarse:
 # Flops take the names of the registers they drive, so scan, ECO and

@@ -131,6 +131,7 @@ module engine_trap_control (
   logic [1:0]   lds_next;
   logic [3:0]   lds_select;
   trap_record_t lds_record;
+  logic         lds_started;     // copy of lds_start that stays with trap control
   logic         lds_launch;
   logic         lds_flush_valid;
   logic [1:0]   lds_flush_simd;
@@ -402,7 +403,7 @@ module engine_trap_control (
     end
   end
 
-  assign lds_launch = lds_pending && !lds_busy && !lds_start;
+  assign lds_launch = lds_pending && !lds_busy && !lds_started;
 
   /* verilator lint_off PINCONNECTEMPTY */
   engine_trap_order u_lds_flush (
@@ -420,8 +421,10 @@ module engine_trap_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lds_start <= 1'b0;
+      lds_started <= 1'b0;
     end else begin
       lds_start <= lds_launch;
+      lds_started <= lds_launch;
     end
   end
 
