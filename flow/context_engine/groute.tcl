@@ -112,9 +112,16 @@ detailed_placement
 check_placement
 
 # GLOBAL ROUTE
+# Resistance-aware layer assignment keeps the most critical tenth of the
+# nets on the low-resistance layers. With signals on M2 to M7, a global
+# route of the repaired database of context_engine_route_8 read setup
+# -166.4 ps without it and -25.0 ps with it, both without overflow; the
+# congestion passes had moved the band's long wires to M2 (judges of
+# runs/context_engine_backend.rst).
 pin_access
 # tee substitutes no variable in its command, so it is given as a string.
 tee -file $reports/route_groute.rpt "global_route -congestion_iterations 50 \
+  -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $reports/route_congestion.rpt -verbose"
 set overflow [route_overflow $reports/route_groute.rpt]
 
