@@ -56,3 +56,8 @@ context_engine_eco_5,context_engine,ECO stage on route_8; stopped in repair_desi
 context_engine_eco_6,context_engine,ECO stage on route_8; repaired; detailed routing from the guides stopped for lack of memory in its first iteration,-90.8,-3560.3,-51.2,0,not run,not recorded
 context_engine_eco_7,context_engine,ECO stage on route_8; repaired with one tie cell per load and routed whole from the guides (extracted),-58.0,-811.5,-11.3,0,0,not recorded
 context_engine_final_2,context_engine,eco_7 streamed to GDS; final report and signoff slack and electrical,-58.0,-17632.5,-2.8,0,0,11660
+context_engine_cts_8,context_engine,clock tree on place_24 (RTL of the launch select; the routed partition's abstract and views; the new power grid),-143.2,-6768.6,-21.7,not run,not run,10912
+context_engine_route_9,context_engine,global route stage on cts_8; repairs before the global route ended at -142.7 ps (the LDS start pulse's round trip); stopped in its global route,-142.7,-7161.2,not recorded,not recorded,not run,not recorded
+context_engine_place_25,context_engine,detailed placement and global route (RTL with the LDS start copy; the routed partition's abstract and views; the new power grid),-1.4,-1.8,9.3,0,not run,9600
+context_engine_cts_9,context_engine,clock tree on place_25 (RTL with trap control's own copy of the LDS start pulse),-5.1,-5.3,-21.5,not run,not run,10914
+context_engine_route_10,context_engine,global route on cts_9 with signals on M2 to M7 (resistance-aware; repaired on the global routes' parasitics); passed the gate,-6.8,-159.4,-0.0,0,not run,11546

@@ -31,18 +31,18 @@ figures.
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
 | core clock, top | as above | after the ECO stage, `signoff` slack: setup -58.0 ps at SS (1,824 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold -2.8 ps at FF (3 endpoints); the ECO stage's own extraction read hold -11.3 ps at FF. Without the ECO's repairs, `signoff` read setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1) | context_engine_final_2 (`signoff run --only slack,electrical`), context_engine_final_1, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | no overflow, no DRC, signals on M1 to M7 (M8 and M9 for power) | overflow 0, 0 DRC and 0 antenna violations after detailed routing (context_engine_route_8) and after the ECO stage (context_engine_eco_7), but with signals on M2 to M8: `signoff`'s routing check fails on 1,332 nets above M7, and its drc on 76 markers of M8.S.5 (context_engine_final_1). With signals on M2 to M7 the global routes had missed the setup gate by 204.9 ps (context_engine_route_7) | context_engine_route_8, context_engine_eco_7, context_engine_final_1 |
+| routing, top | no overflow, no DRC, signals on M1 to M7 (M8 and M9 for power) | overflow 0, 0 DRC and 0 antenna violations after detailed routing (context_engine_route_8) and after the ECO stage (context_engine_eco_7), but with signals on M2 to M8: `signoff`'s routing check fails on 1,332 nets above M7, and its drc on 76 markers of M8.S.5 (context_engine_final_1). With signals on M2 to M7 the global routes had missed the setup gate by 204.9 ps (context_engine_route_7). Second pass, signals on M2 to M7: global route without overflow, setup -6.8 ps (context_engine_route_10), detailed routing not yet done | context_engine_route_8, context_engine_eco_7, context_engine_final_1, context_engine_route_10 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers -8.0 to +25.0 ps from their mean (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
 | top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6) | context_engine_cts_6, context_engine_route_7 |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition (simd_slice_route_6). Top: 497 ps at FF on the one tie net of the constant address outputs (`signoff`, context_engine_final_1); after the ECO stage, with a tie cell for each, 3 pins over at SS on its own extraction (context_engine_eco_7) | simd_slice_route_6, context_engine_final_1, context_engine_eco_7 |
-| code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (986 of 991) and 99.5% of branches (399 of 401); partition 100% of both (305 lines, 125 branches) | `make ci` on commit bbbbb54 |
+| code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (1,009 of 1,014) and 99.5% of branches (402 of 404); partition 100% of both (305 lines, 125 branches) | `make ci` on commit d1f0801 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles | `make model`, bench assertion |
 | partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage (about 4,900 hold buffers) | simd_slice_route_6 |
-| top's own cells | about 17,000 | 37,562 logic cells, 12,865 flops (2.2 times the plan), measured by CI on the RTL of context_engine_place_21 | `scripts/size_check.py` |
+| top's own cells | about 17,000 | 36,963 logic cells, 12,870 flops (2.2 times the plan), measured by CI on the frozen RTL (commit d1f0801) | `scripts/size_check.py` |
 | partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
 | SLVT share | at most 32% of cells | 5.36% (partition, routed), 4.4% (top, routed; the final report's count) | simd_slice_route_6, context_engine_final_1 |
-| static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW (simd_slice_route_6); top: see Status | simd_slice_route_6 |
+| static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW (simd_slice_route_6); top: 4.78% (VDD) and 4.90% (VSS) in `signoff` on the first pass (context_engine_final_1); its database with the second pass's grid, in OpenROAD's own analysis with `signoff`'s powers and feed points: 1.79% and 1.88% (not signed off) | simd_slice_route_6, context_engine_final_1, runs/context_engine_backend.rst |
 | DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck). Top: lvs passes; drc fails on 76 markers of M8.S.5 on 424 of 2,120 windows | simd_slice_route_6, context_engine_final_1 |
 
 ## Status
@@ -59,7 +59,19 @@ The partition is routed clean, repaired by the ECO stage and signed off:
 28 checks in its latest run). The project's checks on it pass for scan shift
 and utilization, and fail for the clock insertion (243.6 ps against 150 ps).
 
-The top is detail-routed with no overflow, DRC or antenna violation
+A second pass of the top runs on the frozen RTL, on the routed partition's
+abstract and views (which `signoff`'s macros check asks for), with a power
+grid changed for the static drop and with signals on M2 to M7 again. Its
+global route assigns layers by resistance for the most critical nets and
+repairs on the global routes' own parasitics; it passed the gate without
+overflow at setup -6.8 ps and hold -0.0 ps (context_engine_route_10,
+runs/context_engine_backend.rst). Detailed routing, the ECO stage and
+sign-off of this pass follow. On the routed database of the first pass,
+the changed grid read a static drop of 1.79% (VDD) and 1.88% (VSS) in
+OpenROAD's own analysis with `signoff`'s powers, resistances and feed
+points, against `signoff`'s 4.78% and 4.90% on the grid as routed.
+
+In the first pass the top was detail-routed with no overflow, DRC or antenna violation
 (context_engine_route_8: its tree of context_engine_cts_6, held during
 repair; signals on M2 to M8; 87 minutes of detailed routing on eight
 threads). Extracted, it missed setup by 90.8 ps and hold at FF by
@@ -87,19 +99,20 @@ hold -40.9 ps at FF.
 
 Known misses:
 
-- The top routes signals on M8 (since context_engine_route_8), above the
-  specification's M7; `signoff`'s routing check fails on 1,332 nets there
-  (context_engine_final_1). On M2 to M7 the global routes missed setup by
-  204.9 ps (context_engine_route_7), so the top needs shorter band
-  crossings before it can route on M7 again.
-
-- The top misses timing after its ECO stage (context_engine_eco_7,
+- The signed figures of the top are still those of its first pass, which
+  routed signals on M8 (context_engine_route_8), above the
+  specification's M7: `signoff`'s routing check failed on 1,332 nets
+  there (context_engine_final_1). The second pass routes on M2 to M7; it
+  is globally routed without overflow at setup -6.8 ps
+  (context_engine_route_10) and has not yet been detail-routed, repaired
+  or signed off.
+- The first pass missed timing after its ECO stage (context_engine_eco_7,
   extracted): setup by 58.0 ps, on a trap control register that drives
-  about 190 loads into the collector and on the trap inputs into the trap
-  skid's input multiplexer, and hold at FF by 11.3 ps on the register file
-  read data into partition 2 (-2.8 ps at FF in `signoff`, context_engine_final_2).
-  `signoff` has run whole only on the routed top without the ECO's repairs
-  (context_engine_final_1).
+  about 190 loads into the collector, which the frozen RTL removes, and
+  on the trap inputs into the trap skid, and hold at FF by 11.3 ps on the
+  register file read data into partition 2 (-2.8 ps at FF in `signoff`,
+  context_engine_final_2). `signoff` has run whole only on the routed top
+  without the ECO's repairs (context_engine_final_1).
 - At the top the input ports miss hold at FF after the tree: the memory
   read data into the restore distributor by 22.9 ps (context_engine_cts_6),
   the trap inputs into the trap skid by 22.6 ps on the earlier placement
@@ -114,7 +127,7 @@ Known misses:
   setup at -236.4 ps (context_engine_cts_5, not kept).
 - The restore distributor's low-half clock gate enable misses setup by
   40.6 ps after the tree (context_engine_cts_6); no repair reaches it.
-- The top's own logic is 37,562 cells and 12,865 flops against the planned
+- The top's own logic is 36,963 cells and 12,870 flops against the planned
   17,000 and 7,000, and needed a 90 um band instead of the planned 40 um
   (doc/design_review.rst, items 13 to 21).
 - The partition's clock insertion is 243.6 ps against the 150 ps target
@@ -135,31 +148,29 @@ Known misses:
 
 ## RTL freeze
 
-The RTL is frozen at commit 7d8744d, the RTL of every top placement and
-tree since context_engine_place_21. The partition's RTL has not changed since
+The RTL is frozen at commit d1f0801, the RTL of context_engine_place_25
+and the top's later runs. The partition's RTL has not changed since
 simd_slice_route_6 was built from it. A later RTL change needs a reason
-from a report, a review or a failing test, and its commit names it. This
-pass leaves these candidates, none made yet, each with the report that
-calls for it:
+from a report, a review or a failing test, and its commit names it. The
+first full pass called for two changes, both in trap control:
 
-- The trap inputs pass the trap skid's input multiplexer before their
-  first register, and after the top's ECO stage they miss setup by up to
-  31.6 ps (`trap_base`, `trap_lds_base`, `trap_lds_size`,
-  `trap_sgpr_count`; context_engine_eco_7, `reports/eco_final_setup.rpt`).
-  The memory read data into the restore distributor has the same
-  structure, and misses hold at FF by 33.3 ps without the ECO
-  (context_engine_final_1).
-- One trap control register, which synthesis left without an RTL name
-  (`_60677_`), drives about 190 loads of the collector's
-  `collector_pairs` and `collector_base` registers through three
-  BUFx24 wire buffers, and misses setup by 58.0 ps after the ECO stage
-  (context_engine_eco_7). Copies of that register near its loads are the
-  candidate.
-- The longest crossings of the top's band (the save skids into the write
-  arbiter's skid, the restore distributor into the restore skids) run about
-  300 to 400 um in one cycle. After the ECO stage the first misses setup by
-  18.4 ps (context_engine_eco_7); without it the second missed by 90.8 ps
-  (context_engine_final_1). A register stage on them is the candidate.
+- Its order queues keep their head's valid flag and a one-hot copy of
+  the head's SIMD in flops, which select the records for the collector
+  and the LDS staging. An order queue entry had driven about 190 loads
+  of `collector_pairs` and `collector_base` through a decode and missed
+  setup by 58.0 ps after the ECO stage (context_engine_final_2).
+- It keeps its own copy of the LDS start pulse for the launch test, since
+  the inverter that it shared with the LDS staging was placed 500 um away
+  (context_engine_cts_8, setup -143.2 ps).
+
+Two candidates of the first pass were not made. The band's long crossings
+(the save skids into the write skid, the restore distributor into the
+restore skids) met timing on global routes with signals on M2 to M7 once
+the router kept the critical nets on low-resistance layers (setup
+-25.0 ps against -166.4 ps, runs/context_engine_backend.rst), so they get
+no register stage. The worst trap input path passes no multiplexer: its
+miss came from hold buffers on the port and the spread of the port
+registers' clocks, which the RTL does not set.
 
 Each partition's `done_wave` output is unread at the top by
 specification (trap control keeps the wave in its record), so it is no
