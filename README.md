@@ -210,4 +210,9 @@ and its detailed route stage 87 minutes with signals on M2 to M8
 detailed routing of the whole top from the guides, with a peak of 20 GB
 (context_engine_eco_7). `signoff run` on the routed top took 307 minutes
 on four jobs, about four hours of it in drc (context_engine_final_1). CI
-(`.ci/run`) took 18 to 22 minutes on six threads.
+(`.ci/run`) took 18 to 22 minutes on six threads and 17 minutes on eight.
+In the second pass, on six threads, the top's global placement took 12
+minutes, its detailed placement 3, its placement report 13 and its tree
+stage 23 (context_engine_place_25, context_engine_cts_9); its global route
+stage took 73 minutes on eight threads, 51 of them in the resistance-aware
+global route (context_engine_route_10).
