@@ -11,7 +11,9 @@ with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 
 ![simd_slice after detailed routing (simd_slice_route_6)](runs/simd_slice_routed.png)
 
-![context_engine after detailed routing and its ECO stage (context_engine_final_2)](runs/context_engine_routed.png)
+![context_engine after detailed routing and its ECO stage, signals on M2 to M8 (context_engine_final_2)](runs/context_engine_routed.png)
+
+![context_engine after detailed routing with signals on M2 to M7, before its ECO stage (context_engine_route_10; scripts/picture.tcl)](runs/context_engine_route10.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), with the
 interface in `doc/interface.rst` and the review of the plan in
@@ -31,7 +33,7 @@ figures.
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
 | core clock, top | as above | after the ECO stage, `signoff` slack: setup -58.0 ps at SS (1,824 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold -2.8 ps at FF (3 endpoints); the ECO stage's own extraction read hold -11.3 ps at FF. Without the ECO's repairs, `signoff` read setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1) | context_engine_final_2 (`signoff run --only slack,electrical`), context_engine_final_1, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | no overflow, no DRC, signals on M1 to M7 (M8 and M9 for power) | overflow 0, 0 DRC and 0 antenna violations after detailed routing (context_engine_route_8) and after the ECO stage (context_engine_eco_7), but with signals on M2 to M8: `signoff`'s routing check fails on 1,332 nets above M7, and its drc on 76 markers of M8.S.5 (context_engine_final_1). With signals on M2 to M7 the global routes had missed the setup gate by 204.9 ps (context_engine_route_7). Second pass, signals on M2 to M7: global route without overflow, setup -6.8 ps (context_engine_route_10), detailed routing not yet done | context_engine_route_8, context_engine_eco_7, context_engine_final_1, context_engine_route_10 |
+| routing, top | no overflow, no DRC, signals on M1 to M7 (M8 and M9 for power) | overflow 0, 0 DRC and 0 antenna violations after detailed routing (context_engine_route_8) and after the ECO stage (context_engine_eco_7), but with signals on M2 to M8: `signoff`'s routing check fails on 1,332 nets above M7, and its drc on 76 markers of M8.S.5 (context_engine_final_1). With signals on M2 to M7 the global routes had missed the setup gate by 204.9 ps (context_engine_route_7). Second pass, signals on M2 to M7: global route without overflow, setup -6.8 ps; detailed route with 0 DRC and 0 antenna violations, none on M8 or M9 (context_engine_route_10), not yet signed off | context_engine_route_8, context_engine_eco_7, context_engine_final_1, context_engine_route_10 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers -8.0 to +25.0 ps from their mean (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
 | top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6) | context_engine_cts_6, context_engine_route_7 |
 | max slew | 320 ps | no pin over at SS, TT or FF in the partition (simd_slice_route_6). Top: 497 ps at FF on the one tie net of the constant address outputs (`signoff`, context_engine_final_1); after the ECO stage, with a tie cell for each, 3 pins over at SS on its own extraction (context_engine_eco_7) | simd_slice_route_6, context_engine_final_1, context_engine_eco_7 |
@@ -64,9 +66,12 @@ abstract and views (which `signoff`'s macros check asks for), with a power
 grid changed for the static drop and with signals on M2 to M7 again. Its
 global route assigns layers by resistance for the most critical nets and
 repairs on the global routes' own parasitics; it passed the gate without
-overflow at setup -6.8 ps and hold -0.0 ps (context_engine_route_10,
-runs/context_engine_backend.rst). Detailed routing, the ECO stage and
-sign-off of this pass follow. On the routed database of the first pass,
+overflow at setup -6.8 ps and hold -0.0 ps, and detailed routing ended
+with no DRC or antenna violation and no signal on M8 or M9 (75 minutes on
+twelve threads). Extracted, before any repair, it misses setup by 56.9 ps
+(the band's crossings into port 0) and hold at FF by 24.5 ps
+(context_engine_route_10, runs/context_engine_backend.rst). The ECO stage
+and sign-off of this pass follow. On the routed database of the first pass,
 the changed grid read a static drop of 1.79% (VDD) and 1.88% (VSS) in
 OpenROAD's own analysis with `signoff`'s powers, resistances and feed
 points, against `signoff`'s 4.78% and 4.90% on the grid as routed.
@@ -102,10 +107,10 @@ Known misses:
 - The signed figures of the top are still those of its first pass, which
   routed signals on M8 (context_engine_route_8), above the
   specification's M7: `signoff`'s routing check failed on 1,332 nets
-  there (context_engine_final_1). The second pass routes on M2 to M7; it
-  is globally routed without overflow at setup -6.8 ps
-  (context_engine_route_10) and has not yet been detail-routed, repaired
-  or signed off.
+  there (context_engine_final_1). The second pass is detail-routed on M2
+  to M7 with no DRC violation (context_engine_route_10) and misses setup
+  by 56.9 ps and hold at FF by 24.5 ps before its ECO stage; it has not
+  yet been repaired or signed off.
 - The first pass missed timing after its ECO stage (context_engine_eco_7,
   extracted): setup by 58.0 ps, on a trap control register that drives
   about 190 loads into the collector, which the frozen RTL removes, and
@@ -215,4 +220,5 @@ In the second pass, on six threads, the top's global placement took 12
 minutes, its detailed placement 3, its placement report 13 and its tree
 stage 23 (context_engine_place_25, context_engine_cts_9); its global route
 stage took 73 minutes on eight threads, 51 of them in the resistance-aware
-global route (context_engine_route_10).
+global route, and its detailed route stage 75 minutes on twelve threads
+with a peak of 16.6 GB (context_engine_route_10).
