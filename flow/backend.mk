@@ -70,12 +70,12 @@ top-cts: top-place $(FF_LIBS)
 # detailed route from the saved global route.
 top-groute: top-cts
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) groute $(TOP_BUILD)/cts.odb $(TOP_VIEWS) \
-	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/groute.tcl -- $(OPENROAD) flow/context_engine/groute.tcl
+	  $(BACKEND_TCL) $(TOP_SDC) flow/common/net_names.tcl flow/context_engine/groute.tcl -- $(OPENROAD) flow/context_engine/groute.tcl
 	@cat $(TOP_BUILD)/reports/route_groute_summary.txt
 
 top-route: top-groute
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) route $(TOP_BUILD)/route_global.odb \
-	  flow/common/corners.tcl flow/common/layer_adjust.tcl flow/context_engine/route.tcl -- $(OPENROAD) flow/context_engine/route.tcl
+	  flow/common/corners.tcl flow/common/layer_adjust.tcl flow/common/net_names.tcl flow/context_engine/route.tcl -- $(OPENROAD) flow/context_engine/route.tcl
 	@cat $(TOP_BUILD)/reports/route_summary.txt
 
 # ECO_REPAIR=0 leaves the ECO stage's repairs out (eco_norepair.tcl), in a

@@ -134,6 +134,12 @@ set overflow [route_overflow $reports/route_groute.rpt]
 # the repair changes is estimated from placement while every other net
 # keeps its route's parasitics, and the router routes the changed nets at
 # the end. Buffers stay in, as a removal merges two nets' routes (GRT-0703).
+# Nets named like an instance, which earlier repairs named after their
+# drivers, are renamed first: read back, the SPEF would give their nodes to
+# that instance's pins (STA-1652), and 1,262 nets were repaired on
+# incomplete parasitics in context_engine_route_10.
+source flow/common/net_names.tcl
+puts "nets renamed before the SPEF: [rename_colliding_nets $block]"
 estimate_parasitics -global_routing -spef_file $build/route_global.spef
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 -corner ss > $reports/route_groute_first_setup.rpt

@@ -26,16 +26,10 @@ if {[file exists $drc_report]} {
 }
 
 # NET NAMES
-# Port buffering leaves a port's old name on an inner net, which a netlist
-# writer joins to the port, and a net named as an instance reads in SPEF as
-# that instance's pins. Such nets are renamed.
-foreach net [$block getNets] {
-  set name [$net getName]
-  set port [$block findBTerm $name]
-  if {($port ne "NULL" && [$port getNet] ne $net) || [$block findInst $name] ne "NULL"} {
-    $net rename ${name}_inner
-  }
-}
+# The global route stage renamed the nets that collided before its SPEF;
+# nets that its repair named after their drivers are renamed here.
+source flow/common/net_names.tcl
+puts "nets renamed: [rename_colliding_nets $block]"
 
 # ROUTED CHECKPOINT
 # Kept before fill, so that a later step that fails costs no routing.
