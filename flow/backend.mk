@@ -83,7 +83,7 @@ top-route: top-groute
 TOP_ECO_NOREPAIR = $(if $(filter 0,$(ECO_REPAIR)),flow/context_engine/eco_norepair.tcl)
 top-eco: top-route $(TT_LIBS)
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(ECO_ENV) $(TOP_ECO_ENV) $(STAGE) $(TOP_BUILD) eco $(TOP_BUILD)/routed.odb \
-	  $(TOP_VIEWS) $(SLICE_BUILD)/views/simd_slice_TT.lib $(BACKEND_TCL) $(TOP_SDC) flow/common/eco.tcl flow/context_engine/eco.tcl \
+	  $(TOP_VIEWS) $(SLICE_BUILD)/views/simd_slice_TT.lib $(BACKEND_TCL) $(TOP_SDC) flow/common/eco.tcl flow/common/net_names.tcl flow/context_engine/eco.tcl \
 	  $(TOP_ECO_NOREPAIR) -- $(OPENROAD) $(or $(TOP_ECO_NOREPAIR),flow/context_engine/eco.tcl)
 	@cat $(TOP_BUILD)/reports/eco_summary.txt
 

@@ -139,6 +139,17 @@ proc balance_partition_clocks {} {
   }
   puts "partition clock pads added: $added"
 }
+# NET NAMES
+# The repairs name some new nets after the cells that drive them, and read
+# back from the closing SPEF such a net would give its nodes to that cell's
+# pins (STA-1652) in the stage's figures, the final report and flat timing.
+# They are renamed before the fill, the final database and the extraction.
+source flow/common/net_names.tcl
+rename filler_placement filler_placement_from
+proc filler_placement {args} {
+  puts "nets renamed before the fill: [rename_colliding_nets [ord::get_db_block]]"
+  uplevel 1 [list filler_placement_from {*}$args]
+}
 # DETAILED ROUTE FROM THE GUIDES
 # With only the changed nets' wires removed, detailed routing of the top
 # stopped twice in its third iteration on a pin without an access point
