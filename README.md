@@ -70,8 +70,14 @@ overflow at setup -6.8 ps and hold -0.0 ps, and detailed routing ended
 with no DRC or antenna violation and no signal on M8 or M9 (75 minutes on
 twelve threads). Extracted, before any repair, it misses setup by 56.9 ps
 (the band's crossings into port 0) and hold at FF by 24.5 ps
-(context_engine_route_10, runs/context_engine_backend.rst). The ECO stage
-and sign-off of this pass follow. On the routed database of the first pass,
+(context_engine_route_10, runs/context_engine_backend.rst). Rebuilt from
+the committed files on a new machine, the partition came out as
+simd_slice_route_6 (SIGNOFF PASS again) and the top's tree as
+context_engine_cts_9; the global route stage, which now renames the nets
+named like an instance before it reads its own SPEF back, passed the gate
+without overflow at setup -4.2 ps and hold -3.4 ps at FF
+(context_engine_route_11), and its detailed route, the ECO stage and
+sign-off of this pass follow. On the routed database of the first pass,
 the changed grid read a static drop of 1.79% (VDD) and 1.88% (VSS) in
 OpenROAD's own analysis with `signoff`'s powers, resistances and feed
 points, against `signoff`'s 4.78% and 4.90% on the grid as routed.
@@ -221,4 +227,9 @@ minutes, its detailed placement 3, its placement report 13 and its tree
 stage 23 (context_engine_place_25, context_engine_cts_9); its global route
 stage took 73 minutes on eight threads, 51 of them in the resistance-aware
 global route, and its detailed route stage 75 minutes on twelve threads
-with a peak of 16.6 GB (context_engine_route_10).
+with a peak of 16.6 GB (context_engine_route_10). On the machine of
+context_engine_route_11, which is about three times faster, the
+partition's route stage took 22 minutes on eight threads, its ECO stage 20
+on six and `signoff run` on it 9 minutes on six jobs; the top's global
+placement took 4 minutes on six threads, its tree stage 7 and its global
+route stage 31 on eight. CI took 9 minutes on six threads there.
