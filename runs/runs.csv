@@ -61,4 +61,4 @@ context_engine_route_9,context_engine,global route stage on cts_8; repairs befor
 context_engine_place_25,context_engine,detailed placement and global route (RTL with the LDS start copy; the routed partition's abstract and views; the new power grid),-1.4,-1.8,9.3,0,not run,9600
 context_engine_cts_9,context_engine,clock tree on place_25 (RTL with trap control's own copy of the LDS start pulse),-5.1,-5.3,-21.5,not run,not run,10914
 context_engine_route_10,context_engine,detailed route on cts_9 with signals on M2 to M7 (resistance-aware global route repaired on its own parasitics: setup -6.8 ps; figures extracted after detailed routing),-56.9,-5445.7,-24.5,0,0,11546
-context_engine_route_11,context_engine,global route on cts_9 rebuilt (nets named like an instance renamed before the global routes' SPEF); detailed route started,-4.2,-146.3,-3.4,0,not run,11548
+context_engine_route_11,context_engine,detailed route on cts_9 rebuilt (nets named like an instance renamed before the global routes' SPEF; figures of the global route stage; not yet extracted),-4.2,-146.3,-3.4,0,0,11548

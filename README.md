@@ -76,8 +76,8 @@ simd_slice_route_6 (SIGNOFF PASS again) and the top's tree as
 context_engine_cts_9; the global route stage, which now renames the nets
 named like an instance before it reads its own SPEF back, passed the gate
 without overflow at setup -4.2 ps and hold -3.4 ps at FF
-(context_engine_route_11), and its detailed route, the ECO stage and
-sign-off of this pass follow. On the routed database of the first pass,
+and its detailed route ended with no DRC or antenna violation
+(context_engine_route_11); the ECO stage and sign-off of this pass follow. On the routed database of the first pass,
 the changed grid read a static drop of 1.79% (VDD) and 1.88% (VSS) in
 OpenROAD's own analysis with `signoff`'s powers, resistances and feed
 points, against `signoff`'s 4.78% and 4.90% on the grid as routed.
@@ -232,4 +232,5 @@ context_engine_route_11, which is about three times faster, the
 partition's route stage took 22 minutes on eight threads, its ECO stage 20
 on six and `signoff run` on it 9 minutes on six jobs; the top's global
 placement took 4 minutes on six threads, its tree stage 7 and its global
-route stage 31 on eight. CI took 9 minutes on six threads there.
+route stage 31 on eight and its detailed route stage 36 on twelve. CI
+took 9 minutes on six threads there and 18 on three.
