@@ -175,6 +175,145 @@ foreach item $srams {
 set_propagated_clock [all_clocks]
 puts "[llength $trunk_loads] trunk loads, trees built after [expr {[clock seconds] - $start}] s"
 
+# WIDE TREES
+# The builder gives a clock gate whose registers lie far apart one tree, and
+# the trunk sets only the mean arrival below the gate. The leaves of the
+# restore distributor's and the write arbiter's gates spread 270 to 400 um
+# and arrived up to 77 ps apart at SS, so the port registers at either end
+# lay up to 48.9 ps from the register mean after global routing
+# (context_engine_route_11). Each tree below a gate or tap whose leaves
+# spread more than 24 ps is brought to its latest leaf at the first
+# measurement. A leaf (a net of register clock pins alone) that comes
+# earlier by more than half a stage gets pad buffers ahead of its driver, by
+# the whole stages that it lacks; one that comes later by more than half a
+# stage loses its last pad. Registers on a net that also drives tree
+# buffers, the gate's own output among them, get a leaf buffer of their own
+# when they come early, and pads on it in the next round. Up to four rounds,
+# each with the delay that a pad was seen to add in the round before
+# (context_engine_cts_10: 19 trees, 25 leaf buffers, 382 pads, every tree
+# within 13.3 ps of its target). The trunk then balances each tree's new
+# mean. Pads taken off stay in place without a load until the end, like the
+# trunk's.
+proc tree_root {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_tap_* [$inst getName]]} { return $net }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc leaf_means {} {
+  set ::clock_tree_built 1
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend sums [[$iterm getNet] getName] [expr {[dict get $corners ss] * 1e12}]
+  }
+  return [dict map {net times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+proc pure_leaf {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+  if {[string match clkbuf_tap_* [[$driver getInst] getName]]} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+set leaf_stage 24.0
+set leaf_pads {}
+set leaf_idle {}
+set leaf_targets {}
+set leaf_changed {}
+set leaf_splits 0
+set splits_before 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set means [leaf_means]
+  set steps {}
+  dict for {name count} $leaf_changed {
+    if {[dict exists $means $name] && [dict exists $before $name]} {
+      lappend steps [expr {([dict get $means $name] - [dict get $before $name]) / $count}]
+    }
+  }
+  if {[llength $steps]} { set leaf_stage [expr {min(36.0, max(12.0, [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]))}] }
+  set trees {}
+  dict for {name mean} $means {
+    dict lappend trees [[tree_root [$block findNet $name]] getName] [list $name $mean]
+  }
+  set wide 0
+  set worst 0.0
+  set leaf_changed {}
+  dict for {root leaves} $trees {
+    set times [lmap leaf $leaves { lindex $leaf 1 }]
+    if {![dict exists $leaf_targets $root]} {
+      if {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] <= 24.0} continue
+      dict set leaf_targets $root [tcl::mathfunc::max {*}$times]
+    }
+    set target [dict get $leaf_targets $root]
+    set low [expr {[tcl::mathfunc::min {*}$times] - $target}]
+    set high [expr {[tcl::mathfunc::max {*}$times] - $target}]
+    set worst [expr {max($worst, -$low, $high)}]
+    incr wide
+    puts [format "wide tree %s, round %d: %d leaves %+.1f to %+.1f ps about its latest leaf" $root $round [llength $leaves] $low $high]
+    foreach leaf $leaves {
+      lassign $leaf name mean
+      set net [$block findNet $name]
+      set error [expr {$mean - $target}]
+      if {![pure_leaf $net]} {
+        if {$error >= -$leaf_stage / 2} continue
+        set registers [lmap iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+          set iterm
+        }]
+        if {![llength $registers]} continue
+        set output [add_net clknet_leafsplit_[incr leaf_splits]]
+        add_buffer clkbuf_leafsplit_$leaf_splits BUFx8_ASAP7_75t_L [centroid $registers] $net $output
+        foreach iterm $registers {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {$error > $leaf_stage / 2 && [dict exists $leaf_pads $name] && [llength [dict get $leaf_pads $name]]} {
+        set last [lindex [dict get $leaf_pads $name] end]
+        set input [[$last findITerm A] getNet]
+        [$driver findITerm A] disconnect
+        [$last findITerm A] disconnect
+        [$last findITerm Y] disconnect
+        [$driver findITerm A] connect $input
+        dict set leaf_pads $name [lrange [dict get $leaf_pads $name] 0 end-1]
+        lappend leaf_idle $last
+        dict set leaf_changed $name -1
+        continue
+      }
+      set count [expr {int(-$error / $leaf_stage + 0.5)}]
+      if {$count < 1} continue
+      set location [$driver getLocation]
+      for {set index 0} {$index < $count} {incr index} {
+        set input [[$driver findITerm A] getNet]
+        set number [expr {[llength $leaf_idle] + [tcl::mathop::+ 0 {*}[lmap pads [dict values $leaf_pads] { llength $pads }]] + 1}]
+        set output [add_net clknet_leafpad_${round}_$number]
+        set pad [add_buffer clkbuf_leafpad_${round}_$number BUFx4_ASAP7_75t_L $location $input $output]
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $output
+        dict lappend leaf_pads $name $pad
+      }
+      dict set leaf_changed $name $count
+    }
+  }
+  set in_use [tcl::mathop::+ 0 {*}[lmap pads [dict values $leaf_pads] { llength $pads }]]
+  puts [format "wide trees, round %d: %d trees within %.1f ps of their latest leaf, %d leaves changed, %d registers' nets split, stage %.1f ps, %d pads in use" \
+    $round $wide $worst [dict size $leaf_changed] $leaf_splits $leaf_stage $in_use]
+  set before $means
+  if {![dict size $leaf_changed] && $leaf_splits == $splits_before} break
+  set splits_before $leaf_splits
+}
+estimate_parasitics -placement
+
 # TRUNK
 # core_clk enters at the centre of the north edge. A root buffer under the
 # pin feeds the partition clock pins through a branch of their own, and the
@@ -838,7 +977,7 @@ stage_summary cts core_clk
 # IDLE BUFFERS OUT
 # Only now, since the timer of this session fails on an instance removed
 # under it.
-foreach buffer $idle {
+foreach buffer [concat $idle $leaf_idle] {
   odb::dbInst_destroy $buffer
 }
 foreach net [$block getNets] {
