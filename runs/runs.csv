@@ -64,4 +64,4 @@ context_engine_route_10,context_engine,detailed route on cts_9 with signals on M
 context_engine_route_11,context_engine,detailed route on cts_9 rebuilt (nets named like an instance renamed before the global routes' SPEF; figures of the global route stage; not yet extracted),-4.2,-146.3,-3.4,0,0,11548
 context_engine_route_12,context_engine,global route stage on cts_9 rebuilt again (66537 cells after the tree against 66538; not an exact repeat of route_11); detailed route stopped at 60% for cts_10,-4.3,-135.3,-1.3,0,not run,11545
 context_engine_cts_10,context_engine,clock tree with the trees below wide clock gates and taps balanced (19 trees; 25 leaf buffers and 382 pads; port registers within 29.9 ps at SS),-18.0,-51.6,-22.0,not run,not run,10990
-context_engine_route_13,context_engine,global route stage on cts_10 (port registers within 35.8 ps at SS after it); detailed route following,-17.4,-91.9,-10.9,0,not run,11637
+context_engine_route_13,context_engine,detailed route on cts_10 (figures of the global route stage: port registers within 35.8 ps at SS; not yet extracted),-17.4,-91.9,-10.9,0,0,11637
