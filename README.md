@@ -11,7 +11,7 @@ with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 
 ![simd_slice after detailed routing (simd_slice_route_6)](runs/simd_slice_routed.png)
 
-![context_engine after detailed routing and its ECO stage, signals on M2 to M8 (context_engine_final_2)](runs/context_engine_routed.png)
+![context_engine after detailed routing and its ECO stage, signals on M2 to M7 (context_engine_final_3; picture by the final report stage)](runs/context_engine_routed.png)
 
 ![context_engine after detailed routing with signals on M2 to M7, before its ECO stage (context_engine_route_10; scripts/picture.tcl)](runs/context_engine_route10.png)
 
@@ -31,21 +31,21 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | after the ECO stage, `signoff` slack: setup -58.0 ps at SS (1,824 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold -2.8 ps at FF (3 endpoints); the ECO stage's own extraction read hold -11.3 ps at FF. Without the ECO's repairs, `signoff` read setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1). Second pass, routed on M2 to M7 and extracted before its ECO stage: setup -56.9 ps, hold -24.5 ps at FF (context_engine_route_10) | context_engine_final_2 (`signoff run --only slack,electrical`), context_engine_final_1, context_engine_route_10, runs/context_engine_backend.rst |
+| core clock, top | as above | second pass after its ECO stage, `signoff` slack: setup -56.7 ps at SS (2,286 of 29,794 endpoints; the trap inputs into the trap skid through hold cells, the register file read data into partition 3), hold -2.6 ps at FF (5 endpoints, partition 1's save data into port 1's save skid) (context_engine_final_3). First pass after its ECO stage, `signoff` slack: setup -58.0 ps at SS (1,824 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold -2.8 ps at FF (3 endpoints); the ECO stage's own extraction read hold -11.3 ps at FF. Without the ECO's repairs, `signoff` read setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1). Second pass, routed on M2 to M7 and extracted before its ECO stage: setup -56.9 ps, hold -24.5 ps at FF (context_engine_route_10) | context_engine_final_3, context_engine_final_2 (`signoff run --only slack,electrical`), context_engine_final_1, context_engine_route_10, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
-| routing, top | no overflow, no DRC, signals on M1 to M7 (M8 and M9 for power) | overflow 0, 0 DRC and 0 antenna violations after detailed routing (context_engine_route_8) and after the ECO stage (context_engine_eco_7), but with signals on M2 to M8: `signoff`'s routing check fails on 1,332 nets above M7, and its drc on 76 markers of M8.S.5 (context_engine_final_1). With signals on M2 to M7 the global routes had missed the setup gate by 204.9 ps (context_engine_route_7). Second pass, signals on M2 to M7: global route without overflow, setup -6.8 ps; detailed route with 0 DRC and 0 antenna violations, none on M8 or M9 (context_engine_route_10), not yet signed off | context_engine_route_8, context_engine_eco_7, context_engine_final_1, context_engine_route_10 |
+| routing, top | no overflow, no DRC, signals on M1 to M7 (M8 and M9 for power) | overflow 0, 0 DRC and 0 antenna violations after detailed routing (context_engine_route_8) and after the ECO stage (context_engine_eco_7), but with signals on M2 to M8: `signoff`'s routing check fails on 1,332 nets above M7, and its drc on 76 markers of M8.S.5 (context_engine_final_1). With signals on M2 to M7 the global routes had missed the setup gate by 204.9 ps (context_engine_route_7). Second pass, signals on M2 to M7: global route without overflow, setup -6.8 ps; detailed route with 0 DRC and 0 antenna violations, none on M8 or M9 (context_engine_route_10); rebuilt with the balanced wide trees, detail-routed and through its ECO stage with 0 DRC and 0 antenna violations (context_engine_route_13, context_engine_eco_8), and `signoff` drc passes on it (424 of 2,120 windows; context_engine_final_3) | context_engine_route_8, context_engine_eco_7, context_engine_final_1, context_engine_route_10, context_engine_eco_8, context_engine_final_3 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers -8.0 to +25.0 ps from their mean (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
-| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6). Second pass: port registers within 45.6 ps at SS after the tree (context_engine_cts_9) and 64.2 ps routed and extracted; partitions -14.7 to -29.3 ps from the top's mean by their views (context_engine_route_10) | context_engine_cts_6, context_engine_route_7, context_engine_cts_9, context_engine_route_10 |
-| max slew | 320 ps | no pin over at SS, TT or FF in the partition (simd_slice_route_6). Top: 497 ps at FF on the one tie net of the constant address outputs (`signoff`, context_engine_final_1); after the ECO stage, with a tie cell for each, 3 pins over at SS on its own extraction (context_engine_eco_7) | simd_slice_route_6, context_engine_final_1, context_engine_eco_7 |
+| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6). Second pass: port registers within 45.6 ps at SS after the tree (context_engine_cts_9) and 64.2 ps routed and extracted; partitions -14.7 to -29.3 ps from the top's mean by their views (context_engine_route_10). With the trees below the wide clock gates balanced: port registers within 29.9 ps at SS after the tree (context_engine_cts_10), 35.8 ps on the global routes (context_engine_route_13) and 47.8 ps extracted after the ECO stage (final report, context_engine_final_3); register mean 712.0 ps at SS, spread 93.8 ps; the partitions' flops -6.1 to +4.6 ps (SS) and -7.2 to +0.1 ps (FF) from the top's mean, extracted (`make check-clock-top`, context_engine_final_3) | context_engine_cts_6, context_engine_route_7, context_engine_cts_9, context_engine_route_10, context_engine_cts_10, context_engine_final_3 |
+| max slew | 320 ps | no pin over at SS, TT or FF in the partition (simd_slice_route_6). Top: 497 ps at FF on the one tie net of the constant address outputs (`signoff`, context_engine_final_1); after the ECO stage, with a tie cell for each, 3 pins over at SS on its own extraction (context_engine_eco_7). Second pass: 11 pins over at SS and 6 at TT and FF in `signoff`, worst 428.5 ps at SS (context_engine_final_3) | simd_slice_route_6, context_engine_final_1, context_engine_eco_7, context_engine_final_3 |
 | code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (1,009 of 1,014) and 99.5% of branches (402 of 404); partition 100% of both (305 lines, 125 branches) | `make ci` on commit d1f0801 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles | `make model`, bench assertion |
 | partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage (about 4,900 hold buffers) | simd_slice_route_6 |
 | top's own cells | about 17,000 | 36,963 logic cells, 12,870 flops (2.2 times the plan), measured by CI on the frozen RTL (commit d1f0801) | `scripts/size_check.py` |
 | partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
-| SLVT share | at most 32% of cells | 5.36% (partition, routed), 4.4% (top, routed; the final report's count) | simd_slice_route_6, context_engine_final_1 |
+| SLVT share | at most 32% of cells | 5.36% (partition, routed), 3.9% (top, second pass, routed; the final report's count) | simd_slice_route_6, context_engine_final_3 |
 | static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW (simd_slice_route_6); top: 4.78% (VDD) and 4.90% (VSS) in `signoff` on the first pass (context_engine_final_1); its database with the second pass's grid, in OpenROAD's own analysis with `signoff`'s powers and feed points: 1.79% and 1.88% (not signed off) | simd_slice_route_6, context_engine_final_1, runs/context_engine_backend.rst |
-| DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck). Top: lvs passes; drc fails on 76 markers of M8.S.5 on 424 of 2,120 windows | simd_slice_route_6, context_engine_final_1 |
+| DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck). Top, second pass: drc and lvs pass (drc on 424 of 2,120 windows; context_engine_final_3). First pass: drc failed on 76 markers of M8.S.5 (context_engine_final_1) | simd_slice_route_6, context_engine_final_1, context_engine_final_3 |
 
 ## Status
 
@@ -77,7 +77,26 @@ context_engine_cts_9; the global route stage, which now renames the nets
 named like an instance before it reads its own SPEF back, passed the gate
 without overflow at setup -4.2 ps and hold -3.4 ps at FF
 and its detailed route ended with no DRC or antenna violation
-(context_engine_route_11); the ECO stage and sign-off of this pass follow. On the routed database of the first pass,
+(context_engine_route_11). Rebuilt once more on a new machine, the tree
+stage now balances the trees below the wide clock gates and taps before the
+trunk, which put the top's port registers within 29.9 ps of the register
+mean at SS after the tree, against 45.6 ps (context_engine_cts_10); the
+global route passed the gate without overflow at setup -17.4 ps and hold
+-10.9 ps, and detailed routing and the ECO stage ended with no DRC or
+antenna violation (context_engine_route_13, context_engine_eco_8). On its
+GDS (context_engine_final_3) `signoff run` was started whole, in both
+modes at every corner, on seven jobs. Of its checks, lock, size,
+structure, bench, design, coverage, equiv, gatesim, rtl, mutants, grid,
+crossings, placement, lvs, parasitics and corners pass, and drc finds no
+violation on 424 of 2,120 windows (it fails only on the stale pending row
+of the first pass's M8 markers, now removed); slack (setup -56.7 ps at
+SS, hold -2.6 ps at FF) and electrical (11 pins over the slew limit at
+SS) fail and are listed. The run's timing audit and the checks after it
+(macros, routing, power, ir, clocks, levels, record and the rest) had not
+reported after 76 minutes, and their rows in `signoff/pending` say so. The project's checks on it pass for scan shift, figures,
+the clock boundary of the top and flat timing in shift; flat timing in
+func misses setup by 56.6 ps and hold at FF by 10.0 ps
+(runs/context_engine_backend.rst). On the routed database of the first pass,
 the changed grid read a static drop of 1.79% (VDD) and 1.88% (VSS) in
 OpenROAD's own analysis with `signoff`'s powers, resistances and feed
 points, against `signoff`'s 4.78% and 4.90% on the grid as routed.
@@ -110,13 +129,17 @@ hold -40.9 ps at FF.
 
 Known misses:
 
-- The signed figures of the top are still those of its first pass, which
-  routed signals on M8 (context_engine_route_8), above the
-  specification's M7: `signoff`'s routing check failed on 1,332 nets
-  there (context_engine_final_1). The second pass is detail-routed on M2
-  to M7 with no DRC violation (context_engine_route_10) and misses setup
-  by 56.9 ps and hold at FF by 24.5 ps before its ECO stage; it has not
-  yet been repaired or signed off.
+- The second pass of the top misses timing after its ECO stage
+  (context_engine_final_3, `signoff` slack): setup by 56.7 ps at SS on the
+  trap inputs into the trap skid, whose input chains carry hold cells and
+  whose clock arrives 47 ps before the input delay's reference register,
+  and on the register file read data into partition 3; hold at FF by 2.6
+  ps on partition 1's save data into port 1's save skid; 11 pins over the
+  slew limit at SS. Its port registers lie 47.8 ps from the register mean
+  at SS once routed and extracted, against 29.9 ps on the tree stage's
+  estimates (context_engine_cts_10). The ECO stage reads the worst setup
+  path 19.5 ps better than the final report and `signoff` on the same
+  routing; the gap was not traced.
 - The first pass missed timing after its ECO stage (context_engine_eco_7,
   extracted): setup by 58.0 ps, on a trap control register that drives
   about 190 loads into the collector, which the frozen RTL removes, and
@@ -143,10 +166,11 @@ Known misses:
   (doc/design_review.rst, items 13 to 21).
 - The partition's clock insertion is 243.6 ps against the 150 ps target
   (196.9 ps without the driving cell that its SDC puts on the clock port).
-- Flat timing across both routed levels (context_engine_final_1 and
-  simd_slice_route_6, extracted) fails setup by 90.8 ps (40.4 ps across
-  the boundary, register file read data into the partitions) and hold at
-  FF by 40.9 ps (the partitions' save data into the top's save skids).
+- Flat timing across both routed levels (context_engine_final_3 and
+  simd_slice_route_6, extracted) fails in func: setup by 56.6 ps (53.4 ps
+  across the boundary, register file read data into partition 3) and hold
+  at FF by 10.0 ps (the partitions' save data into the top's save skids).
+  In shift it passes (hold +11.6 ps at FF).
   The partitions' `done_wave` outputs are unread at the top by
   specification, and the check names them so.
 - The bench does not cover 32,767 outstanding write beats or a wrap of the
@@ -233,4 +257,10 @@ partition's route stage took 22 minutes on eight threads, its ECO stage 20
 on six and `signoff run` on it 9 minutes on six jobs; the top's global
 placement took 4 minutes on six threads, its tree stage 7 and its global
 route stage 31 on eight and its detailed route stage 36 on twelve. CI
-took 9 minutes on six threads there and 18 on three.
+took 9 minutes on six threads there and 18 on three. On a machine of the
+same speed, for context_engine_cts_10 to context_engine_final_3: the top's
+tree stage took 11 minutes on six threads, its global route stage 33 on
+six, its detailed route stage 32 on twelve (peak 17.1 GB), its ECO stage
+37 on twelve (peak 20.1 GB), GDS 1 minute and its final reports 13 (func)
+and 4 (shift) on eight; the project's checks took about 40 minutes on
+three threads beside `signoff`, and CI 15 minutes on three threads.
