@@ -66,4 +66,4 @@ context_engine_route_12,context_engine,global route stage on cts_9 rebuilt again
 context_engine_cts_10,context_engine,clock tree with the trees below wide clock gates and taps balanced (19 trees; 25 leaf buffers and 382 pads; port registers within 29.9 ps at SS),-18.0,-51.6,-22.0,not run,not run,10990
 context_engine_route_13,context_engine,detailed route on cts_10 (figures of the global route stage: port registers within 35.8 ps at SS; not yet extracted),-17.4,-91.9,-10.9,0,0,11637
 context_engine_eco_8,context_engine,ECO stage on route_13 (repairs on the extraction, 5 partition clock pads, a tie cell per constant output, the whole top routed again from the guides; the stage's own closing figures),-38.0,-7443.0,-2.6,0,0,11850
-context_engine_final_3,context_engine,GDS and final reports of eco_8; signoff run whole started (slack and electrical fail; drc and lvs pass),-57.5,-45758.2,-2.6,0,0,11850
+context_engine_final_3,context_engine,GDS and final reports of eco_8; signoff run whole: SIGNOFF FAIL (23 passed incl. drc lvs routing macros ir; open: slack clocks electrical record),-57.5,-45758.2,-2.6,0,0,11850

@@ -44,7 +44,7 @@ figures.
 | top's own cells | about 17,000 | 36,963 logic cells, 12,870 flops (2.2 times the plan), measured by CI on the frozen RTL (commit d1f0801) | `scripts/size_check.py` |
 | partition utilization | 52% | 51.58% routed | simd_slice_route_6, `make check-figures-slice` |
 | SLVT share | at most 32% of cells | 5.36% (partition, routed), 3.9% (top, second pass, routed; the final report's count) | simd_slice_route_6, context_engine_final_3 |
-| static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW (simd_slice_route_6); top: 4.78% (VDD) and 4.90% (VSS) in `signoff` on the first pass (context_engine_final_1); its database with the second pass's grid, in OpenROAD's own analysis with `signoff`'s powers and feed points: 1.79% and 1.88% (not signed off) | simd_slice_route_6, context_engine_final_1, runs/context_engine_backend.rst |
+| static IR drop | 1% partition, 2% top | 0.72% (5.0 mV) in the partition at 35.8 mW (simd_slice_route_6); top, second pass: 1.97% (VDD, 13.8 mV) and 1.82% (VSS) in `signoff` at 208.8 mW (context_engine_final_3); first pass: 4.78% and 4.90% (context_engine_final_1) | simd_slice_route_6, context_engine_final_3, context_engine_final_1 |
 | DRC, LVS | clean | partition: `signoff` drc and lvs pass (the drc deck on 46 of 230 windows; lvs traces metal to cell pins, as the kit has no LVS deck). Top, second pass: drc and lvs pass (drc on 424 of 2,120 windows; context_engine_final_3). First pass: drc failed on 76 markers of M8.S.5 (context_engine_final_1) | simd_slice_route_6, context_engine_final_1, context_engine_final_3 |
 
 ## Status
@@ -84,16 +84,22 @@ mean at SS after the tree, against 45.6 ps (context_engine_cts_10); the
 global route passed the gate without overflow at setup -17.4 ps and hold
 -10.9 ps, and detailed routing and the ECO stage ended with no DRC or
 antenna violation (context_engine_route_13, context_engine_eco_8). On its
-GDS (context_engine_final_3) `signoff run` was started whole, in both
-modes at every corner, on seven jobs. Of its checks, lock, size,
-structure, bench, design, coverage, equiv, gatesim, rtl, mutants, grid,
-crossings, placement, lvs, parasitics and corners pass, and drc finds no
-violation on 424 of 2,120 windows (it fails only on the stale pending row
-of the first pass's M8 markers, now removed); slack (setup -56.7 ps at
-SS, hold -2.6 ps at FF) and electrical (11 pins over the slew limit at
-SS) fail and are listed. The run's timing audit and the checks after it
-(macros, routing, power, ir, clocks, levels, record and the rest) had not
-reported after 76 minutes, and their rows in `signoff/pending` say so. The project's checks on it pass for scan shift, figures,
+GDS (context_engine_final_3) `signoff run` ran whole, in both modes at
+every corner, on seven jobs (2 h 35 min): SIGNOFF FAIL, with 23 checks
+passed, among them drc (424 of 2,120 windows), lvs, routing (no open,
+short or rule violation, no signal above M7), macros, ir (1.97% on VDD
+and 1.82% on VSS against 2%), power (208.8 mW), crossings and levels.
+Macros, routing and ir failed only on pending rows left from the first
+pass, now removed. Open and listed in `signoff/pending`: slack (setup
+-56.7 ps at SS, hold -2.6 ps at FF), clocks (port registers 47.8 ps from
+the mean at SS against 45.45 ps; 16 clock pins over 60 ps at TT),
+electrical (11 pins over the slew limit at SS) and record. All but a few
+of the setup misses are input port paths: the input delays count from a
+register near the mean clock arrival, whose clock the timer takes late
+while it takes the capture clock early, so the 5% OCV takes about 10% of
+the top's 712 ps insertion from each input window, and the hold cells
+that the same OCV asks for on the other side fill what is left
+(runs/context_engine_backend.rst, input port windows). The project's checks on it pass for scan shift, figures,
 the clock boundary of the top and flat timing in shift; flat timing in
 func misses setup by 56.6 ps and hold at FF by 10.0 ps
 (runs/context_engine_backend.rst). On the routed database of the first pass,
