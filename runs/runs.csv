@@ -65,5 +65,8 @@ context_engine_route_11,context_engine,detailed route on cts_9 rebuilt (nets nam
 context_engine_route_12,context_engine,global route stage on cts_9 rebuilt again (66537 cells after the tree against 66538; not an exact repeat of route_11); detailed route stopped at 60% for cts_10,-4.3,-135.3,-1.3,0,not run,11545
 context_engine_cts_10,context_engine,clock tree with the trees below wide clock gates and taps balanced (19 trees; 25 leaf buffers and 382 pads; port registers within 29.9 ps at SS),-18.0,-51.6,-22.0,not run,not run,10990
 context_engine_route_13,context_engine,detailed route on cts_10 (figures of the global route stage: port registers within 35.8 ps at SS; not yet extracted),-17.4,-91.9,-10.9,0,0,11637
-context_engine_eco_8,context_engine,ECO stage on route_13 (repairs on the extraction, 5 partition clock pads, a tie cell per constant output, the whole top routed again from the guides; the stage's own closing figures),-38.0,-7443.0,-2.6,0,0,11850
+context_engine_eco_8,context_engine,"ECO stage on route_13 (repairs on the extraction, 5 partition clock pads, a tie cell per constant output, the whole top routed again from the guides; the stage's own closing figures)",-38.0,-7443.0,-2.6,0,0,11850
 context_engine_final_3,context_engine,GDS and final reports of eco_8; signoff run whole: SIGNOFF FAIL (23 passed incl. drc lvs routing macros ir; open: slack clocks electrical record),-57.5,-45758.2,-2.6,0,0,11850
+context_engine_eco_9,context_engine,"ECO stage on route_13 with the SDC read again on the extraction, hold cells trimmed on setup paths, slow wires split, port register pads and clock net copies (the stage's closing figures)",-27.6,-8511.6,-38.7,0,0,11710
+context_engine_final_4,context_engine,GDS and final reports of eco_9 (hold at FF fails from one copied clock buffer),-27.6,-11391.4,-35.2,0,0,11710
+context_engine_eco_10,context_engine,eco_9 with the clock buffer copies placed beside their originals (the stage's closing figures; clock slew 174.2 ps at TT; final report stopped),-28.1,-7799.9,-39.0,0,0,not measured

@@ -269,4 +269,6 @@ tree stage took 11 minutes on six threads, its global route stage 33 on
 six, its detailed route stage 32 on twelve (peak 17.1 GB), its ECO stage
 37 on twelve (peak 20.1 GB), GDS 1 minute and its final reports 13 (func)
 and 4 (shift) on eight; the project's checks took about 40 minutes on
-three threads beside `signoff`, and CI 15 minutes on three threads.
+three threads beside `signoff`, and CI 15 minutes on three threads. `signoff run` whole on context_engine_final_3 took 155 minutes on seven
+jobs (the command's own process near 18 GB; a 20 GB stage beside it ran
+the machine's 47 GB out of memory twice).
