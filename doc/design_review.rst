@@ -57,7 +57,7 @@ The architecture plan was reviewed before design work by working concrete cases 
      - The full insertion delay (200 to 350 ps) was added to the 292 ps register file output window.
      - serious as written, answered in part
      - Port budgets count from the mean clock arrival, so insertion itself cancels. Skew among port registers and an offset between the top's and the partitions' registers still eat the budget. The partition holds its port registers within 30 ps of their mean with a 150 ps insertion target, and the top delivers each partition's clock pin early by that insertion.
-     - the routed partition (run simd_slice_route_6): port registers -8.0 to +25.0 ps from their mean at SS with extracted parasitics (``make check-clock-slice``), insertion 243.6 ps against the 150 ps target (196.9 ps without the driving cell of its SDC). The top's tree on the final placement (run context_engine_cts_6, placement estimates, ``make check-clock-top``, which times both levels in context): each partition's flops arrive +2.9 to +8.3 ps from the top's register mean at SS and -1.1 to +4.7 ps at FF, against 30 ps (+0.9 to +5.2 and -0.4 to +4.8 ps on the earlier placement of run context_engine_cts_3). The top's port registers lie 48.2 ps from the mean at SS (over the 30 ps), and on the global routes of run context_engine_route_7 the register mean is 82 ps later than estimated, so the balance against the partitions holds only on estimates so far and the port register part is not met. An earlier pass balanced the pins to the midpoint of the partition's view (165.3 ps), which put the partitions 32.7 to 37.9 ps late (run context_engine_cts_1). The routed top with the top's clock nets still estimated from placement (run context_engine_final_1, ``make check-clock-top``): the partitions' flops arrive -0.4 to +7.1 ps from the top's register mean at SS and -3.9 to +3.8 ps at FF. With the routed top's own extraction (run context_engine_final_2, after the ECO stage): -38.6 ps (partition 0), -18.3, +12.1 and +0.3 ps at SS and -35.2 to +6.6 ps at FF, so partition 0 misses the 30 ps; the top's port registers lie 55.2 ps from the mean at SS (final report). Neither part of the fix is met on the routed top. The top's ECO stage now adds a pad buffer in front of a partition clock pin that arrives more than a pad early by the partition's views; on the routed database of run context_engine_final_2's chain, measured the same way, that took the partitions from -50.2, -38.1, +4.4 and -6.9 ps to -4.2, -15.9, +4.4 and -6.9 ps with three pads. The second pass (run context_engine_cts_9) holds the top's port registers within 45.6 ps at SS on placement estimates; it has not yet reached the ECO stage. With the trees below the wide clock gates balanced (run context_engine_cts_10), the tree stage holds them within 29.9 ps at SS on placement estimates, the global routes within 35.8 ps (run context_engine_route_13), and the routed and extracted top after its ECO stage within 47.8 ps (run context_engine_final_3, final report), so the port register part is still not met once routed. On that run the partitions' flops arrive -6.1 to +4.6 ps from the top's register mean of 712.0 ps at SS and -7.2 to +0.1 ps at FF with the routed top's own extraction (``make check-clock-top``), which meets the 30 ps; the ECO stage added five pads in front of the partition clock pins. With the 5% OCV the insertion does not cancel entirely: the input and output delays count from one register's clock pin near the mean, and the timer takes that clock late and the capture clock early with no reconvergence credit between them, so about 10% of the insertion comes off every input port's setup window (about 71 ps at SS with the top's 712 ps) and off its hold side at TT and FF. On run context_engine_final_3, all but 14 of the 2,296 endpoints that miss setup at SS in the final report's timing start at an input port (runs/context_engine_backend.rst, input port windows). A shorter insertion at the top, and the partition's 150 ps target, are what would give that time back; this part of the finding stays open.
+     - the routed partition (run simd_slice_route_6): port registers -8.0 to +25.0 ps from their mean at SS with extracted parasitics (``make check-clock-slice``), insertion 243.6 ps against the 150 ps target (196.9 ps without the driving cell of its SDC). The top's tree on the final placement (run context_engine_cts_6, placement estimates, ``make check-clock-top``, which times both levels in context): each partition's flops arrive +2.9 to +8.3 ps from the top's register mean at SS and -1.1 to +4.7 ps at FF, against 30 ps (+0.9 to +5.2 and -0.4 to +4.8 ps on the earlier placement of run context_engine_cts_3). The top's port registers lie 48.2 ps from the mean at SS (over the 30 ps), and on the global routes of run context_engine_route_7 the register mean is 82 ps later than estimated, so the balance against the partitions holds only on estimates so far and the port register part is not met. An earlier pass balanced the pins to the midpoint of the partition's view (165.3 ps), which put the partitions 32.7 to 37.9 ps late (run context_engine_cts_1). The routed top with the top's clock nets still estimated from placement (run context_engine_final_1, ``make check-clock-top``): the partitions' flops arrive -0.4 to +7.1 ps from the top's register mean at SS and -3.9 to +3.8 ps at FF. With the routed top's own extraction (run context_engine_final_2, after the ECO stage): -38.6 ps (partition 0), -18.3, +12.1 and +0.3 ps at SS and -35.2 to +6.6 ps at FF, so partition 0 misses the 30 ps; the top's port registers lie 55.2 ps from the mean at SS (final report). Neither part of the fix is met on the routed top. The top's ECO stage now adds a pad buffer in front of a partition clock pin that arrives more than a pad early by the partition's views; on the routed database of run context_engine_final_2's chain, measured the same way, that took the partitions from -50.2, -38.1, +4.4 and -6.9 ps to -4.2, -15.9, +4.4 and -6.9 ps with three pads. The second pass (run context_engine_cts_9) holds the top's port registers within 45.6 ps at SS on placement estimates; it has not yet reached the ECO stage. With the trees below the wide clock gates balanced (run context_engine_cts_10), the tree stage holds them within 29.9 ps at SS on placement estimates, the global routes within 35.8 ps (run context_engine_route_13), and the routed and extracted top after its ECO stage within 47.8 ps (run context_engine_final_3, final report), so the port register part is still not met once routed. On that run the partitions' flops arrive -6.1 to +4.6 ps from the top's register mean of 712.0 ps at SS and -7.2 to +0.1 ps at FF with the routed top's own extraction (``make check-clock-top``), which meets the 30 ps; the ECO stage added five pads in front of the partition clock pins. With the 5% OCV the insertion does not cancel entirely: the input and output delays count from one register's clock pin near the mean, and the timer takes that clock late and the capture clock early with no reconvergence credit between them, so about 10% of the insertion comes off every input port's setup window (about 71 ps at SS with the top's 712 ps) and off its hold side at TT and FF. On run context_engine_final_3, all but 14 of the 2,296 endpoints that miss setup at SS in the final report's timing start at an input port (runs/context_engine_backend.rst, input port windows). A shorter insertion at the top, and the partition's 150 ps target, are what would give that time back; this part of the finding stays open. The ECO stage now pads the port registers' subtrees on the extracted routing: run context_engine_final_5 holds the top's port registers within 25.1 ps of the mean at SS and 24.5 ps at FF (final report), which meets the 30 ps; `signoff` has not run on it yet.
 
 The ``workload`` run measures the save throughput against the goal of 1,120 cycles and gives the activity for power.
 

@@ -70,3 +70,5 @@ context_engine_final_3,context_engine,GDS and final reports of eco_8; signoff ru
 context_engine_eco_9,context_engine,"ECO stage on route_13 with the SDC read again on the extraction, hold cells trimmed on setup paths, slow wires split, port register pads and clock net copies (the stage's closing figures)",-27.6,-8511.6,-38.7,0,0,11710
 context_engine_final_4,context_engine,GDS and final reports of eco_9 (hold at FF fails from one copied clock buffer),-27.6,-11391.4,-35.2,0,0,11710
 context_engine_eco_10,context_engine,eco_9 with the clock buffer copies placed beside their originals (the stage's closing figures; clock slew 174.2 ps at TT; final report stopped),-28.1,-7799.9,-39.0,0,0,not measured
+context_engine_eco_11,context_engine,"ECO stage on route_13 as committed: SDC read again on the extraction, hold cells trimmed on setup paths, slow wires split, port register pads (the stage's closing figures)",-37.8,-7929.8,-0.9,0,0,11708
+context_engine_final_5,context_engine,GDS and final reports of eco_11 (port registers 25.1 ps at SS; signoff not yet run),-37.8,-11592.1,-0.9,0,0,11708

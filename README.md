@@ -11,7 +11,7 @@ with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 
 ![simd_slice after detailed routing (simd_slice_route_6)](runs/simd_slice_routed.png)
 
-![context_engine after detailed routing and its ECO stage, signals on M2 to M7 (context_engine_final_3; picture by the final report stage)](runs/context_engine_routed.png)
+![context_engine after detailed routing and its ECO stage, signals on M2 to M7 (context_engine_final_5; picture by the final report stage)](runs/context_engine_routed.png)
 
 ![context_engine after detailed routing with signals on M2 to M7, before its ECO stage (context_engine_route_10; scripts/picture.tcl)](runs/context_engine_route10.png)
 
@@ -31,12 +31,12 @@ figures.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF after the ECO stage; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | second pass after its ECO stage, `signoff` slack: setup -56.7 ps at SS (2,286 of 29,794 endpoints; the trap inputs into the trap skid through hold cells, the register file read data into partition 3), hold -2.6 ps at FF (5 endpoints, partition 1's save data into port 1's save skid) (context_engine_final_3). First pass after its ECO stage, `signoff` slack: setup -58.0 ps at SS (1,824 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold -2.8 ps at FF (3 endpoints); the ECO stage's own extraction read hold -11.3 ps at FF. Without the ECO's repairs, `signoff` read setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1). Second pass, routed on M2 to M7 and extracted before its ECO stage: setup -56.9 ps, hold -24.5 ps at FF (context_engine_route_10) | context_engine_final_3, context_engine_final_2 (`signoff run --only slack,electrical`), context_engine_final_1, context_engine_route_10, runs/context_engine_backend.rst |
+| core clock, top | as above | second pass rebuilt through the changed ECO stage, final report: setup -37.8 ps at SS (TNS -11,592 ps; restore distributor into port 0's restore skid), hold -0.9 ps at FF (context_engine_final_5, not yet signed off). Second pass after its ECO stage, `signoff` slack: setup -56.7 ps at SS (2,286 of 29,794 endpoints; the trap inputs into the trap skid through hold cells, the register file read data into partition 3), hold -2.6 ps at FF (5 endpoints, partition 1's save data into port 1's save skid) (context_engine_final_3). First pass after its ECO stage, `signoff` slack: setup -58.0 ps at SS (1,824 endpoints; a trap control register with about 190 loads into the collector, and the trap inputs into the trap skid), hold -2.8 ps at FF (3 endpoints); the ECO stage's own extraction read hold -11.3 ps at FF. Without the ECO's repairs, `signoff` read setup -90.8 ps and hold -33.3 ps at FF (context_engine_final_1). Second pass, routed on M2 to M7 and extracted before its ECO stage: setup -56.9 ps, hold -24.5 ps at FF (context_engine_route_10) | context_engine_final_5, context_engine_final_3, context_engine_final_2 (`signoff run --only slack,electrical`), context_engine_final_1, context_engine_route_10, runs/context_engine_backend.rst |
 | routing, partition | no overflow, no DRC | overflow 0, 0 DRC after detailed routing and after the ECO stage | simd_slice_route_6 |
 | routing, top | no overflow, no DRC, signals on M1 to M7 (M8 and M9 for power) | overflow 0, 0 DRC and 0 antenna violations after detailed routing (context_engine_route_8) and after the ECO stage (context_engine_eco_7), but with signals on M2 to M8: `signoff`'s routing check fails on 1,332 nets above M7, and its drc on 76 markers of M8.S.5 (context_engine_final_1). With signals on M2 to M7 the global routes had missed the setup gate by 204.9 ps (context_engine_route_7). Second pass, signals on M2 to M7: global route without overflow, setup -6.8 ps; detailed route with 0 DRC and 0 antenna violations, none on M8 or M9 (context_engine_route_10); rebuilt with the balanced wide trees, detail-routed and through its ECO stage with 0 DRC and 0 antenna violations (context_engine_route_13, context_engine_eco_8), and `signoff` drc passes on it (424 of 2,120 windows; context_engine_final_3) | context_engine_route_8, context_engine_eco_7, context_engine_final_1, context_engine_route_10, context_engine_eco_8, context_engine_final_3 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps with the SDC's BUFx2 on the clock port (196.9 ps without it, 202.3 ps in context at the top), port registers -8.0 to +25.0 ps from their mean (extracted, SS) | simd_slice_route_6, `make check-clock-slice` |
-| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6). Second pass: port registers within 45.6 ps at SS after the tree (context_engine_cts_9) and 64.2 ps routed and extracted; partitions -14.7 to -29.3 ps from the top's mean by their views (context_engine_route_10). With the trees below the wide clock gates balanced: port registers within 29.9 ps at SS after the tree (context_engine_cts_10), 35.8 ps on the global routes (context_engine_route_13) and 47.8 ps extracted after the ECO stage (final report, context_engine_final_3); register mean 712.0 ps at SS, spread 93.8 ps; the partitions' flops -6.1 to +4.6 ps (SS) and -7.2 to +0.1 ps (FF) from the top's mean, extracted (`make check-clock-top`, context_engine_final_3) | context_engine_cts_6, context_engine_route_7, context_engine_cts_9, context_engine_route_10, context_engine_cts_10, context_engine_final_3 |
-| max slew | 320 ps | no pin over at SS, TT or FF in the partition (simd_slice_route_6). Top: 497 ps at FF on the one tie net of the constant address outputs (`signoff`, context_engine_final_1); after the ECO stage, with a tie cell for each, 3 pins over at SS on its own extraction (context_engine_eco_7). Second pass: 11 pins over at SS and 6 at TT and FF in `signoff`, worst 428.5 ps at SS (context_engine_final_3) | simd_slice_route_6, context_engine_final_1, context_engine_eco_7, context_engine_final_3 |
+| top clock tree | each partition's clock pin early by the partition's insertion, top port registers within 30 ps of their mean | routed and extracted: register mean 699.6 ps at SS (spread 129.0 ps), port registers within 55.0 ps (SS) and 50.8 ps (FF) (context_engine_final_1). Earlier, on the final placement: register mean 668.8 ps at SS (spread 116.6 ps), port registers within 48.2 ps (SS) and 48.3 ps (FF), with placement estimates (context_engine_cts_6); on its global routes, mean 751.2 ps and port registers within 52.4 ps (context_engine_route_7). Partitions' flops +2.9 to +8.3 ps (SS) and -1.1 to +4.7 ps (FF) from the top's mean, timed in context with placement estimates (`make check-clock-top` on the database of context_engine_cts_6). Second pass: port registers within 45.6 ps at SS after the tree (context_engine_cts_9) and 64.2 ps routed and extracted; partitions -14.7 to -29.3 ps from the top's mean by their views (context_engine_route_10). With the ECO stage padding the port registers' subtrees on the extraction: port registers within 25.1 ps at SS and 24.5 ps at FF, register spread 54.5 ps (final report, context_engine_final_5). With the trees below the wide clock gates balanced: port registers within 29.9 ps at SS after the tree (context_engine_cts_10), 35.8 ps on the global routes (context_engine_route_13) and 47.8 ps extracted after the ECO stage (final report, context_engine_final_3); register mean 712.0 ps at SS, spread 93.8 ps; the partitions' flops -6.1 to +4.6 ps (SS) and -7.2 to +0.1 ps (FF) from the top's mean, extracted (`make check-clock-top`, context_engine_final_3) | context_engine_cts_6, context_engine_route_7, context_engine_cts_9, context_engine_route_10, context_engine_cts_10, context_engine_final_3, context_engine_final_5 |
+| max slew | 320 ps | no pin over at SS, TT or FF in the partition (simd_slice_route_6). Top: 497 ps at FF on the one tie net of the constant address outputs (`signoff`, context_engine_final_1); after the ECO stage, with a tie cell for each, 3 pins over at SS on its own extraction (context_engine_eco_7). Second pass: 11 pins over at SS and 6 at TT and FF in `signoff`, worst 428.5 ps at SS (context_engine_final_3); with the slow wires split by the ECO stage, none at any corner by the stage's closing extraction (context_engine_eco_11) | simd_slice_route_6, context_engine_final_1, context_engine_eco_7, context_engine_final_3, context_engine_eco_11 |
 | code coverage | 90% of lines and branches at each level, in CI | top 99.5% of lines (1,009 of 1,014) and 99.5% of branches (402 of 404); partition 100% of both (305 lines, 125 branches) | `make ci` on commit d1f0801 |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles | `make model`, bench assertion |
@@ -99,7 +99,18 @@ register near the mean clock arrival, whose clock the timer takes late
 while it takes the capture clock early, so the 5% OCV takes about 10% of
 the top's 712 ps insertion from each input window, and the hold cells
 that the same OCV asks for on the other side fill what is left
-(runs/context_engine_backend.rst, input port windows). The project's checks on it pass for scan shift, figures,
+(runs/context_engine_backend.rst, input port windows). The ECO stage
+then read the SDC before the routed extraction, so it counted the input
+delays from a register 17 ps early and repaired hold on input ports that
+did not need it; it now reads the SDC again on the extraction, takes hold
+cells off setup paths where hold keeps its margin, splits the slow wires
+and pads the port registers' subtrees. Rebuilt through it
+(context_engine_eco_11, context_engine_final_5), the top reads setup
+-37.8 ps at SS (TNS -11,592 ps against -45,758 ps; the worst path is now
+register to register, and the input ports' worst -17.2 ps), hold -0.9 ps
+at FF, no slew violation, port registers 25.1 ps from the mean at SS and
+16 clock pins over 60 ps at TT, by its final report; `signoff` has not
+run on final_5 yet. The project's checks on final_3 pass for scan shift, figures,
 the clock boundary of the top and flat timing in shift; flat timing in
 func misses setup by 56.6 ps and hold at FF by 10.0 ps
 (runs/context_engine_backend.rst). On the routed database of the first pass,
