@@ -99,3 +99,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_vgpr_save_cycles"
 max = 1120
+
+# Outline at RTL freeze: four partitions along the south edge, the west and east columns and the north band, 1,057.3 x 192.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 203000

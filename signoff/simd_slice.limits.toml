@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the 52% utilization core (221.62 x 88.83 um) with its 1.08 um margin, 223.78 x 90.99 um
+[[goal]]
+figure = "die_area_um2"
+max = 20400
