@@ -15,6 +15,10 @@ SGPRS = 128
 LDS_BYTES = 65536
 # must equal the design's default
 RETURN_TABLE_DEPTH = 48
+# cycles from the mem_wr_done that completes a save's last beat to its trap_done_valid
+COMPLETION_LATENCY = 4
+# mem_wr beats taken and completed are counted modulo this
+COUNT_MODULUS = 1 << 16
 
 # CONTENT PATTERNS
 
@@ -77,6 +81,10 @@ def buffer_beats(trap):
     lds_start = 1024 + 256 * trap.vgpr_count
     lds = [lds_start + 64 * j for j in range(trap.lds_size // 64)]
     return collector, vgprs, lds
+
+
+def save_beat_count(sgpr_count, vgpr_count, lds_size):
+    return 1 + (sgpr_pairs(sgpr_count) + 7) // 8 + 4 * vgpr_count + lds_size // 64
 
 
 class Trap:
@@ -315,7 +323,7 @@ OPCODES = {
     "END": 0x00, "CONFIG": 0x01, "DELAY": 0x02, "WAIT_IDLE": 0x03, "TRAP": 0x04, "LOAD": 0x05,
     "RELEASE": 0x06, "RAW_ISSUE": 0x07, "PRELOAD": 0x08, "SET_STATE": 0x09, "RING": 0x0A,
     "RESET": 0x0B, "WAIT_READY": 0x0C, "RING_WAIT": 0x0D, "WAIT_TRAP": 0x0E, "MODE": 0x0F,
-    "RING_BURST": 0x10,
+    "RING_BURST": 0x10, "STRAY_DONE": 0x11, "WAIT_OUTSTANDING": 0x12,
 }
 
 AUTO_TAG = 0xFF
@@ -329,6 +337,8 @@ BUSY_NONE, BUSY_LIGHT, BUSY_STALLS, BUSY_PREDICTED, BUSY_HEAVY, BUSY_WRITE_PATTE
 WRITEBACK_NONE, WRITEBACK_BACKGROUND, WRITEBACK_PREDICTED = 0, 1, 2
 RING_QUIET, RING_BACKGROUND = 0, 1
 COMPLETION_NEXT, COMPLETION_RANDOM, COMPLETION_LONG, COMPLETION_HELD = 0, 1, 2, 3
+# mem_wr_done pulses that complete nothing, by the moment they are sent in
+STRAY_IDLE, STRAY_WITH_BEAT, STRAY_AFTER_LAST, STRAY_IN_RESET, STRAY_BEFORE_READY = 1, 2, 3, 4, 5
 
 
 def field(value, low, width):
@@ -343,7 +353,7 @@ class Program:
         self.ops = []
         self.traps = []
         self.engine = Engine(node_id)
-        self.add("CONFIG", field(node_id, 0, 8) | field(max_cycles, 8, 32))
+        self.add("CONFIG", field(node_id, 0, 8) | field(max_cycles, 8, 32) | field(COMPLETION_LATENCY, 40, 8))
 
     def add(self, name, fields=0):
         self.ops.append([name, fields, None])
@@ -422,11 +432,28 @@ class Program:
         assert offset >= 1
         self.add("RING_BURST", field(offset, 0, 8) | field(count, 8, 8))
 
+    # a mem_wr_done pulse with no beat outstanding, which the engine ignores
+    def stray_done(self, kind):
+        self.add("STRAY_DONE", field(kind, 0, 3))
+
+    def wait_outstanding(self, beats):
+        self.add("WAIT_OUTSTANDING", field(beats, 0, 32))
+
     def reset(self, domain, asserted):
         self.add("RESET", field(domain, 0, 1) | field(int(asserted), 1, 1))
 
     def end(self):
         self.add("END")
+
+    # mem_wr beats of the saves so far, since the last core reset
+    def beats_taken(self):
+        beats = 0
+        for name, fields, _ in self.ops:
+            if name == "TRAP" and not fields.restore and not fields.aborted:
+                beats += save_beat_count(fields.sgpr_count, fields.vgpr_count, fields.lds_size)
+            elif name == "RESET" and fields & 3 == 2:
+                beats = 0
+        return beats
 
     # run the model over the program and fill in every expectation
     def evaluate(self):
@@ -772,12 +799,16 @@ def run_core_reset():
     for simd in range(4):
         program.save(simd, 10, 8, region(8 + simd))
     program.wait_idle()
-    # a second reset with the engine idle, then a restore right after it
+    # a second reset with the engine idle, then a restore right after it; a mem_wr_done
+    # in the reset and one before engine_ready must not complete a beat of the save after it
     program.reset(0, True)
+    program.stray_done(STRAY_IN_RESET)
     program.delay(5)
     program.reset(0, False)
+    program.stray_done(STRAY_BEFORE_READY)
     program.wait_ready()
     program.restore(0, 7, 20, region(0), sgpr_count=5)
+    program.save(1, 7, 4, region(12), sgpr_count=2)
     program.ring(False, STATUS, mask=STEADY_STATUS, wait=False)
     program.ring_wait()
     program.wait_idle()
@@ -1069,11 +1100,14 @@ def run_random():
 
 
 def run_write_order():
-    program = Program("write_order", NODE_ID, 60000)
+    program = Program("write_order", NODE_ID, 150000)
     # Every save is restored into its own wave from its own trap buffer in the cycle after its
     # completion, on all four SIMDs at once, while its writes complete hundreds of cycles late.
     # A completion sent before the writes had reached memory lets the restore read old data.
     rng = random.Random(31)
+    # completions with nothing outstanding: one while idle and one with the first beat
+    program.stray_done(STRAY_IDLE)
+    program.stray_done(STRAY_WITH_BEAT)
     phases = ((dict(mem_done=COMPLETION_LONG), (48, 8, 96, 24)),
               (dict(mem_done=COMPLETION_RANDOM, mem_wr=READY_STALLS, mem_rd=READY_LIGHT,
                     mem_rsp=RETURN_RANDOM, ports=READY_LIGHT), (16, 64, 4, 40)),
@@ -1103,6 +1137,58 @@ def run_write_order():
     program.mode(mem_done=COMPLETION_NEXT)
     for simd, ident in enumerate(saves):
         program.restore(simd, 2, 256, region(4 + simd), sgpr_count=16, follows=ident)
+    program.wait_idle()
+
+    # A save whose last pulse is released one cycle later on each step, next to a restore
+    # of one VGPR, until their completions fall due in the same cycle and one must wait
+    program.preload(region(21), 32, 1)
+    for step in range(21):
+        program.mode(mem_done=COMPLETION_HELD)
+        program.save(3, 6, 0, region(22))
+        program.restore(0, 6, 1, region(21))
+        program.delay(50 + step)
+        program.mode(mem_done=COMPLETION_NEXT)
+        program.wait_idle()
+
+    # Both 16-bit counts wrap. Saves of 256 VGPRs, which the four partitions stream faster
+    # than the channel takes them, fill it up to 4,114 beats short of 2^16. Then four saves
+    # of every stream's largest size go out with completions held, 8,228 beats, which is
+    # the most that can be outstanding, since each SIMD has one trap in flight. The taken
+    # count wraps half way through them, so their targets lie past the wrap while the
+    # completed count is still below it, and the release takes the completed count through it.
+    largest = dict(sgpr_count=128, lds_base=0, lds_size=65536)
+    held_beats = 4 * save_beat_count(128, 256, 65536)
+    start = COUNT_MODULUS - held_beats // 2
+    program.mode(mem_done=COMPLETION_RANDOM)
+    program.stray_done(STRAY_AFTER_LAST)
+    # A SIMD's next save is accepted while its last one is in flight, and acceptance
+    # clears the buffer, so consecutive saves of a SIMD take turns between two buffers.
+    fill = start - program.beats_taken()
+    count = 0
+    while fill >= 2 * save_beat_count(128, 256, 0):
+        program.save(count % 4, 3, 256, region(8 + count % 8), sgpr_count=128)
+        fill -= save_beat_count(128, 256, 0)
+        count += 1
+    if fill:
+        collector = max(1, fill - 2048)
+        vgpr_count = min(256, (fill - collector) // 4)
+        program.save(count % 4, 3, vgpr_count, region(8 + count % 8), sgpr_count=16 * (collector - 1),
+                     lds_size=64 * (fill - collector - 4 * vgpr_count))
+    program.wait_idle()
+    assert program.beats_taken() == start
+
+    program.mode(mem_done=COMPLETION_HELD)
+    saves = [program.save(simd, 4, 256, region(16 + simd), **largest) for simd in range(4)]
+    program.wait_outstanding(held_beats)
+    program.mode(mem_done=COMPLETION_NEXT)
+    program.stray_done(STRAY_AFTER_LAST)
+    for simd, ident in enumerate(saves):
+        program.restore(simd, 4, 0, region(16 + simd), sgpr_count=128, follows=ident)
+    program.wait_idle()
+    assert program.beats_taken() > COUNT_MODULUS
+
+    # a save after the wrap, whose completion shows that the pulse after the last was dropped
+    program.save(0, 5, 8, region(20), sgpr_count=9)
     program.wait_idle()
     program.ring(False, TRAP_COUNT)
     program.end()

@@ -85,8 +85,28 @@ class ModelTest(unittest.TestCase):
         for trap in followers:
             save = program.traps[trap.follows]
             self.assertTrue(trap.restore and not save.restore)
-            self.assertEqual((trap.simd, trap.wave, trap.base, trap.vgpr_count),
-                             (save.simd, save.wave, save.base, save.vgpr_count))
+            self.assertEqual((trap.simd, trap.wave, trap.base), (save.simd, save.wave, save.base))
+            # a restore of the state and SGPRs alone reads the same beats at any VGPR count
+            if trap.vgpr_count or trap.lds_size:
+                self.assertEqual(trap.vgpr_count, save.vgpr_count)
+            else:
+                self.assertEqual(trap.sgpr_count, save.sgpr_count)
+
+    def test_write_order_wraps_the_counts(self):
+        program = model.run_write_order()
+        held = [trap for trap in program.traps if not trap.restore and trap.lds_size == 65536]
+        self.assertEqual(len(held), 4)
+        self.assertEqual(sum(model.save_beat_count(trap.sgpr_count, trap.vgpr_count, trap.lds_size)
+                             for trap in held), 8228)
+        self.assertGreater(program.beats_taken(), model.COUNT_MODULUS + 4096)
+
+    def test_save_beat_count(self):
+        engine = model.Engine()
+        for sgpr_count, vgpr_count, lds_size in ((0, 0, 0), (17, 3, 128), (130, 256, 65536)):
+            streams = engine.save(trap(False, 1, 2, vgpr_count, 0x10000, sgpr_count=sgpr_count,
+                                       lds_size=lds_size))
+            self.assertEqual(sum(len(stream) for stream in streams),
+                             model.save_beat_count(sgpr_count, vgpr_count, lds_size))
 
     def test_cases_match_the_model(self):
         for run in model.RUNS + model.BAD_RUNS:

@@ -391,6 +391,8 @@ module context_engine_tb;
           ring_bursts.push_back(burst);
         end
         OP_WAIT_TRAP: while (traps[op[15:0]].status < TRAP_DONE) step();
+        OP_STRAY_DONE: stray_requests.push_back(int'(op[2:0]));
+        OP_WAIT_OUTSTANDING: while (writes_accepted - writes_completed < longint'(op[31:0])) step();
         OP_MODE: begin
           mode_mem_wr = int'(op[3:0]);
           mode_mem_rd = int'(op[7:4]);
@@ -433,6 +435,11 @@ module context_engine_tb;
     end
     node_id = program_memory[0][7:0];
     max_cycles = longint'(program_memory[0][39:8]);
+    completion_latency = int'(program_memory[0][47:40]);
+    if (completion_latency == 0) begin
+      $display("BENCH FAIL: the case file gives no completion latency");
+      $finish;
+    end
     $display("test %s, core_clk %0.3f ns, ring_clk 10 ns, node 0x%02h", test_name, period_ns, node_id);
 
     ring_clk = 1'b0;

@@ -47,6 +47,8 @@ module tb_memory_model (
   logic [511:0] held_data;
   longint unsigned next_offer;
   int last_id;
+  bit done_last;                        // a write completed in the cycle before
+  bit stray_started;                    // the oldest request's window has begun
 
   initial begin
     wr_state = 0;
@@ -54,6 +56,8 @@ module tb_memory_model (
     holding = 1'b0;
     next_offer = 0;
     last_id = 0;
+    done_last = 1'b0;
+    stray_started = 1'b0;
     wr_ready = 1'b0;
     rd_ready = 1'b0;
     rsp_valid = 1'b0;
@@ -110,6 +114,7 @@ module tb_memory_model (
     traps[id].last_cycle = cycle;
     traps[id].last_beat_number = writes_accepted;
     if (stream == STREAM_VGPR) traps[id].last_vgpr_cycle = cycle;
+    if (save_beats_taken(id)) traps[id].completed_at_last = writes_completed;
     progress();
   endfunction
 
@@ -135,6 +140,41 @@ module tb_memory_model (
     writes.pop_front();
     writes_completed++;
     progress();
+    return 1'b1;
+  endfunction
+
+  // A pulse that completes nothing, when the oldest request's moment has come. The
+  // two reset kinds pulse in every cycle of their window, so that the last cycle
+  // before engine_ready rises is among them, and end once it has passed.
+  function automatic bit stray_window(int kind);
+    return kind == STRAY_IN_RESET ? !rst_n : rst_n && !engine_ready;
+  endfunction
+
+  function automatic bit send_stray(bit done_now, bit beat_now);
+    bit idle;
+    bit send;
+    int kind;
+    if (stray_requests.size() != 0 && stray_requests[0] >= STRAY_IN_RESET && stray_started
+        && !stray_window(stray_requests[0])) begin
+      void'(stray_requests.pop_front());
+      stray_started = 1'b0;
+    end
+    if (stray_requests.size() == 0) return 1'b0;
+    kind = stray_requests[0];
+    idle = rst_n && engine_ready && !done_now && writes.size() == 0;
+    case (kind)
+      STRAY_IDLE: send = idle && !beat_now;
+      STRAY_WITH_BEAT: send = idle && beat_now;
+      STRAY_AFTER_LAST: send = idle && done_last;
+      default: send = stray_window(kind);
+    endcase
+    if (!send) return 1'b0;
+    stray_sent[kind]++;
+    stray_cycle = cycle;
+    stray_any = 1'b1;
+    $display("cycle %0d: mem_wr_done sent with no beat outstanding (kind %0d)", cycle, kind);
+    if (kind < STRAY_IN_RESET) void'(stray_requests.pop_front());
+    else stray_started = 1'b1;
     return 1'b1;
   endfunction
 
@@ -211,6 +251,7 @@ module tb_memory_model (
   always @(negedge clk) begin
     bit wr_ready_now;
     bit rd_ready_now;
+    bit done_now;
     int index;
 
     if (!rst_n) begin
@@ -223,10 +264,12 @@ module tb_memory_model (
     end
 
     // COMPLETIONS, before this cycle's reads so that a read in the cycle of a completion sees it
-    wr_done <= rst_n && engine_ready && complete_write();
+    done_now = rst_n && engine_ready && complete_write();
 
     wr_ready_now = next_ready(mode_mem_wr, wr_state);
     wr_ready <= wr_ready_now;
+    wr_done <= done_now || send_stray(done_now, wr_valid && wr_ready_now);
+    done_last = done_now;
     if (wr_valid && wr_ready_now) write_beat(wr_addr, wr_data, wr_be);
 
     rd_ready_now = next_ready(mode_mem_rd, rd_state);

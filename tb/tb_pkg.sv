@@ -31,6 +31,8 @@ package tb_pkg;
   localparam int OP_WAIT_TRAP = 8'h0E;
   localparam int OP_MODE = 8'h0F;
   localparam int OP_RING_BURST = 8'h10;
+  localparam int OP_STRAY_DONE = 8'h11;
+  localparam int OP_WAIT_OUTSTANDING = 8'h12;
 
   // TRAFFIC PROFILES
   localparam int READY_ALWAYS = 0;
@@ -58,6 +60,15 @@ package tb_pkg;
   localparam int COMPLETION_LONG = 2;       // hundreds of cycles
   localparam int COMPLETION_HELD = 3;       // none until the mode changes
 
+  // MEM_WR_DONE WITH NOTHING OUTSTANDING
+  // Each is sent in the first cycle that fits, the two reset kinds in every cycle
+  // of their window, and the engine must ignore them all.
+  localparam int STRAY_IDLE = 1;            // no beat outstanding and none taken in the cycle
+  localparam int STRAY_WITH_BEAT = 2;       // in the cycle a beat is taken, none outstanding from before
+  localparam int STRAY_AFTER_LAST = 3;      // in the cycle after the pulse of the last beat outstanding
+  localparam int STRAY_IN_RESET = 4;        // while core_rst_n is low
+  localparam int STRAY_BEFORE_READY = 5;    // after core_rst_n has risen, before engine_ready
+
   int mode_mem_wr;
   int mode_mem_rd;
   int mode_mem_rsp;
@@ -73,6 +84,7 @@ package tb_pkg;
   int error_count;
   longint unsigned last_progress;       // cycle of the last transfer at any port
   longint unsigned max_cycles;
+  int completion_latency;               // mem_wr_done to trap_done_valid of a save, from the case file
   logic [7:0] node_id;
   string test_name;
 
@@ -315,6 +327,8 @@ package tb_pkg;
     longint unsigned last_cycle;        // last transfer of this trap on any port
     longint unsigned last_vgpr_cycle;   // last VGPR beat accepted on mem_wr
     longint unsigned last_beat_number;  // mem_wr acceptances since core reset, up to its last beat
+    longint unsigned completed_at_last; // mem_wr_done pulses counted when its last beat was taken
+    longint unsigned done_due;          // cycle its trap_done_valid is due, 0 until its last beat completes
     longint unsigned done_cycle;
     int rf_rows;                        // save: reads issued; restore: rows written
     bit [1023:0] rf_row_seen;
@@ -353,6 +367,13 @@ package tb_pkg;
 
   function automatic bit trap_active(int id);
     return traps[id].status == TRAP_ACCEPTED;
+  endfunction
+
+  function automatic bit save_beats_taken(int id);
+    for (int stream = 0; stream < 3; stream++) begin
+      if (traps[id].mem_next[stream] != stream_beats(id, stream)) return 1'b0;
+    end
+    return !traps[id].restore;
   endfunction
 
   function automatic string trap_name(int id);
@@ -630,6 +651,13 @@ package tb_pkg;
   longint unsigned writes_accepted;     // mem_wr beats since core reset
   longint unsigned writes_completed;
   longint unsigned writes_outstanding_max;
+  int completions_on_time;              // saves done in the cycle their last beat's pulse gives
+  int completions_displaced;            // the same, later because other completions took the cycles
+  int saves_across_wrap;                // saves whose last beat passed a 2^16 boundary that the pulses had not
+  int stray_requests [$];
+  int stray_sent [6];
+  longint unsigned stray_cycle;         // cycle of the last pulse sent with nothing outstanding
+  bit stray_any;
   bit figure_printed;
 
   // RESET STATE
@@ -670,6 +698,13 @@ package tb_pkg;
     writes_accepted = 0;
     writes_completed = 0;
     writes_outstanding_max = 0;
+    completions_on_time = 0;
+    completions_displaced = 0;
+    saves_across_wrap = 0;
+    stray_requests.delete();
+    for (int kind = 0; kind < 6; kind++) stray_sent[kind] = 0;
+    stray_cycle = 0;
+    stray_any = 1'b0;
     ring_burst_forwards = 0;
     ring_timed_answers = 0;
     ring_answers_after_burst = 0;
@@ -734,12 +769,25 @@ package tb_pkg;
     $display("mem_wr beats completed %0d, most outstanding %0d; traps sent in the cycle after the completion they follow %0d of %0d; ring burst forwards %0d, core-side answers in the first free slot %0d, after forwarding %0d",
              writes_completed, writes_outstanding_max, traps_after_done, traps_following, ring_burst_forwards,
              ring_timed_answers, ring_answers_after_burst);
+    $display("saves done in the cycle their last mem_wr_done gives %0d, later behind other completions %0d; saves whose last beat passed a wrap of the counts ahead of the pulses %0d; mem_wr_done with nothing outstanding %0d idle, %0d with a beat, %0d after the last, %0d in reset, %0d before engine_ready",
+             completions_on_time, completions_displaced, saves_across_wrap, stray_sent[STRAY_IDLE],
+             stray_sent[STRAY_WITH_BEAT], stray_sent[STRAY_AFTER_LAST], stray_sent[STRAY_IN_RESET],
+             stray_sent[STRAY_BEFORE_READY]);
     require(done > 0, "no trap completed");
     require(traps_after_done == traps_following, "a trap was not sent in the cycle after the completion it follows");
+    require(stray_requests.size() == 0, "a mem_wr_done with nothing outstanding was asked for and never sent");
     if (test_name == "write_order") begin
       require(traps_following >= 12, "fewer than twelve restores sent after their saves' completion");
-      require(writes_outstanding_max >= 4096, "fewer than 4,096 mem_wr beats outstanding at once");
+      require(writes_outstanding_max >= 8228, "fewer than 8,228 mem_wr beats outstanding at once");
+      require(writes_completed > 65536, "the completed count did not pass 2^16");
+      require(completions_displaced >= 1, "no save completion fell due in a cycle that another completion took");
+      require(saves_across_wrap >= 4, "fewer than four saves with their last beat past a wrap the pulses had not reached");
+      require(stray_sent[STRAY_IDLE] >= 1 && stray_sent[STRAY_WITH_BEAT] >= 1 && stray_sent[STRAY_AFTER_LAST] >= 2,
+              "mem_wr_done with nothing outstanding not sent idle, with a beat and twice after the last");
     end
+    if (test_name == "core_reset")
+      require(stray_sent[STRAY_IN_RESET] >= 1 && stray_sent[STRAY_BEFORE_READY] >= 1,
+              "mem_wr_done not sent in reset and before engine_ready");
     if (test_name == "workload") require(figure_printed, "vgpr_save_cycles not measured");
     if (test_name == "drain") begin
       require(latency_checks >= 6, "fewer than six return-to-read latency checks applied");

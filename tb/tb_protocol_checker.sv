@@ -116,6 +116,7 @@ module tb_protocol_checker (
   // WRITE COMPLETIONS AND RETURN HOLDS
   longint unsigned beats_accepted;
   longint unsigned beats_completed;
+  bit late_reported [MAX_TRAPS];
   logic rsp_taken_last;
 
   // RESET WINDOW
@@ -163,6 +164,7 @@ module tb_protocol_checker (
     beats_accepted = 0;
     beats_completed = 0;
     rsp_taken_last = 1'b0;
+    for (int id = 0; id < MAX_TRAPS; id++) late_reported[id] = 1'b0;
   end
 
   // the save that the scoreboard completed in this cycle
@@ -211,6 +213,9 @@ module tb_protocol_checker (
   always @(posedge core_clk) begin
     logic [31:0] outputs;
     bit reset_window;
+    bit stray_now;
+    bit counted;
+    int done_id;
 
     // OUTPUTS WHILE IN RESET
     outputs = {trap_ready, trap_done_valid, rd_valid, wr_valid, sgpr_rd_valid, sgpr_wr_valid, state_rd_valid,
@@ -230,10 +235,11 @@ module tb_protocol_checker (
     if (reset_high_cycles == 16 && !engine_ready) fail("engine_ready still low 16 cycles after a core reset");
     reset_window = !engine_ready || !engine_ready_last || reset_low_cycles > 0;
 
-    // INPUTS WITHOUT A READY ARE QUIET UNTIL ENGINE_READY
+    // INPUTS WITHOUT A READY ARE QUIET UNTIL ENGINE_READY, except the completions sent there on purpose
+    stray_now = mem_wr_done && stray_any && stray_cycle == cycle;
     if (!engine_ready && (vmem_issue_valid || vmem_return_valid || wb_valid != 0 || rd_busy != 0 || wr_busy != 0
                           || sgpr_rsp_valid || state_rsp_valid || lds_rsp_valid || mem_rsp_valid
-                          || mem_wr_done))
+                          || mem_wr_done && !stray_now))
       fail("bench drove an input without a ready while engine_ready was low");
 
     // TAGS IN RANGE, except the issues that break the rule on purpose
@@ -253,13 +259,52 @@ module tb_protocol_checker (
     if (trap_done_valid && save_done_now() >= 0 && beats_completed < traps[save_done_now()].last_beat_number)
       fail($sformatf("%s: trap_done_valid with %0d mem_wr beats completed, before beat %0d, its last, has completed",
                      trap_name(save_done_now()), beats_completed, traps[save_done_now()].last_beat_number));
-    if (mem_wr_done && beats_completed >= beats_accepted)
+    if (mem_wr_done && !stray_now && beats_completed >= beats_accepted)
       fail("mem_wr_done with no beat outstanding from an earlier cycle");
-    if (mem_wr_done) beats_completed++;
+    if (stray_now && engine_ready && beats_completed < beats_accepted)
+      fail("mem_wr_done meant to complete nothing was sent with a beat outstanding");
+
+    // A pulse counts only while a beat taken in an earlier cycle waits for it, and
+    // only from engine_ready on. The pulse that completes a save's last beat sets
+    // the cycle of its trap_done_valid.
+    counted = mem_wr_done && engine_ready && beats_completed < beats_accepted;
+    if (counted) begin
+      beats_completed++;
+      for (int id = 0; id < trap_total; id++) begin
+        if (trap_active(id) && save_beats_taken(id) && traps[id].done_due == 0
+            && traps[id].last_beat_number == beats_completed)
+          traps[id].done_due = cycle + longint'(completion_latency);
+      end
+    end
     if (mem_wr_valid && mem_wr_ready) beats_accepted++;
     if (!core_rst_n) begin
       beats_accepted = 0;
       beats_completed = 0;
+    end
+
+    // SAVE COMPLETION AT ITS CYCLE
+    // From its due cycle until its pulse, every cycle must carry some trap's completion.
+    done_id = trap_done_valid ? save_done_now() : -1;
+    if (done_id >= 0) begin
+      if (traps[done_id].done_due == 0)
+        fail($sformatf("%s: trap_done_valid before the mem_wr_done of its last beat", trap_name(done_id)));
+      else if (cycle < traps[done_id].done_due)
+        fail($sformatf("%s: trap_done_valid in cycle %0d, expected in cycle %0d", trap_name(done_id), cycle,
+                       traps[done_id].done_due));
+      else if (cycle == traps[done_id].done_due)
+        completions_on_time++;
+      else if (!late_reported[done_id])
+        completions_displaced++;
+    end
+    if (!trap_done_valid) begin
+      for (int id = 0; id < trap_total; id++) begin
+        if (trap_active(id) && traps[id].done_due != 0 && traps[id].done_due <= cycle) begin
+          if (!late_reported[id])
+            fail($sformatf("%s: no trap_done_valid in cycle %0d, expected in cycle %0d, %0d cycles after the mem_wr_done of its last beat",
+                           trap_name(id), cycle, traps[id].done_due, completion_latency));
+          late_reported[id] = 1'b1;
+        end
+      end
     end
 
     // RETURN HELD ONLY FOR ITS SECOND WORD

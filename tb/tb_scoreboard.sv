@@ -64,6 +64,7 @@ module tb_scoreboard (
     end else begin
       compare_save(id);
       digest = save_digest(id);
+      if ((traps[id].last_beat_number >> 16) != (traps[id].completed_at_last >> 16)) saves_across_wrap++;
     end
     if (digest != traps[id].digest)
       fail($sformatf("%s: digest %h differs from the reference model's %h", trap_name(id), digest,
