@@ -34,7 +34,7 @@ Each part of the bench is a module of its own. The models share their state thro
      - loads (``vmem_issue``, the ``rfS_wb_*`` announcement of every register written, ``vmem_return``) and other waves' writebacks
    * - ``tb/tb_memory_model.sv``
      - ``tb_memory_model``
-     - ``mem_wr`` with back-pressure and a queue of accepted writes that reach the memory array only when they complete on ``mem_wr_done``, ``mem_rd`` and its returns with gaps and interleaved ids
+     - ``mem_wr`` with back-pressure and a queue of accepted writes that reach the memory array only when they complete on ``mem_wr_done``, ``mem_wr_done`` pulses that complete nothing, ``mem_rd`` and its returns with gaps and interleaved ids
    * - ``tb/tb_scalar_port.sv``
      - ``tb_scalar_port``
      - the SGPR port and the state port (two instances)
@@ -80,6 +80,25 @@ The memory model keeps every beat accepted on ``mem_wr`` in a queue and writes i
 
 Because completions keep acceptance order, a beat never completes before the one accepted ahead of it, so under the long profile the effective delay is often the largest of the delays drawn around it.
 
+On request the memory model also sends a ``mem_wr_done`` pulse that completes nothing, which breaks sender rule S13 on purpose. The interface specification (section Where requests meet) says such a pulse is ignored: it is not counted and does not complete a later beat. Each kind is sent at the first moment that fits it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - kind
+     - the pulse is sent
+   * - idle
+     - in a cycle with no beat outstanding and none taken
+   * - with a beat
+     - in the cycle a beat is taken, with no beat from an earlier cycle outstanding
+   * - after the last
+     - in the cycle after the pulse that completed the last beat outstanding
+   * - in reset
+     - in every cycle in which ``core_rst_n`` is low
+   * - before ready
+     - in every cycle from the release of ``core_rst_n`` until ``engine_ready`` rises, so also in the last cycle before it rises
+
 The write port's busy announcement has a pattern of its own besides the random ones: busy in three cycles of every four, with the read port free, which lets a partition write one row every four cycles.
 
 Reference model
@@ -108,7 +127,7 @@ Program records are 256 bits, one per line, with the opcode in bits 255:248.
    * - record
      - fields
    * - CONFIG
-     - ``ring_node_id`` and the run's cycle limit
+     - ``ring_node_id``, the run's cycle limit and the model's completion latency of a save (4 cycles)
    * - MODE
      - traffic profile of ``mem_wr``, ``mem_rd``, the returns, the port readies, the response latency, the busy and writeback announcements, the ring and the write completions
    * - TRAP
@@ -125,8 +144,10 @@ Program records are 256 bits, one per line, with the opcode in bits 255:248.
      - packets for other nodes in consecutive ring cycles, starting a given number of ring cycles after the next access to this node
    * - RESET, WAIT_READY
      - ``core_rst_n`` or ``ring_rst_n`` asserted or released, and a wait for ``engine_ready``
-   * - DELAY, WAIT_IDLE, WAIT_TRAP, END
-     - timing of the program
+   * - STRAY_DONE
+     - a ``mem_wr_done`` that completes nothing, of one of the kinds above
+   * - DELAY, WAIT_IDLE, WAIT_TRAP, WAIT_OUTSTANDING, END
+     - timing of the program. WAIT_OUTSTANDING holds it until a given number of ``mem_wr`` beats are waiting for their completion.
 
 What is checked
 ===============
@@ -137,7 +158,7 @@ Content
 - Save. Every ``mem_wr`` beat is matched to the stream of a trap by its address. Within each stream the beats must come in address order, each exactly once, with the byte enables of the interface specification (all set, except in the last SGPR beat). The data under the enables is compared with the register files, SGPRs, state and LDS as the bench holds them. At completion the whole image is compared again and digested. Since a beat reaches the memory array only when it completes, that comparison also fails when the save is reported complete before its beats are.
 - Save reads. The reads of a save must walk the (vgpr, beat) pointer of its wave in order, each once. A read sees every write that landed before its cycle, and its data goes back in bus quarter order two cycles later. In every other cycle ``rfS_rd_data`` carries random data.
 - Restore. Every ``mem_rd`` must be the next beat of its stream, must hold data, must not pass a queued write to the same beat, and may be at most 64 rows ahead of the register file writes of its partition. Every ``rfS_wr_valid`` must be the next row of the restore, with the mask of lanes 0 to ``lanes`` - 1 and the data of the trap buffer. Every SGPR pair, state entry and LDS word must belong to the trap that the collector or the LDS staging serves, once, with the trap buffer's data. At completion the wave's register file, SGPRs and state and the LDS range are digested.
-- Completion. ``trap_done_valid`` must name the oldest open trap of its SIMD, come in a cycle after the last transfer of that trap (for a save, after the completion of its beats, A9), and carry the expected ``trap_done_error``. Between pulses ``trap_done_simd``, ``trap_done_wave`` and ``trap_done_error`` must hold the values of the last pulse, and they must be 0 from a core reset to the first pulse after it. Every trap must complete, unless the program expects a core reset to cut it.
+- Completion. ``trap_done_valid`` must name the oldest open trap of its SIMD, come in a cycle after the last transfer of that trap (for a save, in the cycle that the completion of its last beat gives, A9 and A12), and carry the expected ``trap_done_error``. Between pulses ``trap_done_simd``, ``trap_done_wave`` and ``trap_done_error`` must hold the values of the last pulse, and they must be 0 from a core reset to the first pulse after it. Every trap must complete, unless the program expects a core reset to cut it.
 - Ring. A packet for another node must leave unchanged two ring cycles later, so packets that arrive back to back leave back to back and in order. A ring-side register must answer in the slot its own packet left free, two cycles after it. A core-side register must answer no earlier than six ring cycles after the access, in the first free slot from then on when its handshake started idle, and within 80 ring cycles. A free slot is a ring cycle in which no packet is due to be forwarded. Every response is compared under a mask. STATUS is compared in its error bits and ``engine_ready`` always, and in its busy bits while the engine is idle or a save is held by a load.
 
 Assertions
@@ -162,7 +183,7 @@ Assertions
    * - A6
      - Tags on ``vmem_issue`` and ``vmem_return`` are below ``RETURN_TABLE_DEPTH``, except the issues that ``tag_error`` sends out of range on purpose.
    * - A7
-     - The bench keeps the sender rules. It sends no input without a ready, ``mem_wr_done`` included, while ``engine_ready`` is low (S6). A wave's last issue is in a cycle before its trap and no issue follows it (S3). There is no writeback to a restoring wave (S1), nor to a held wave where no load entry covers the VGPR (S3). Every return comes no earlier than the announcement of its load's last write (S2). ``mem_wr_done`` pulses only while a beat accepted in an earlier cycle is waiting for it (S13). The ring master never sends an access to the node while its previous access to the node has not been answered (S11).
+     - The bench keeps the sender rules. It sends no input without a ready, ``mem_wr_done`` included, while ``engine_ready`` is low (S6). A wave's last issue is in a cycle before its trap and no issue follows it (S3). There is no writeback to a restoring wave (S1), nor to a held wave where no load entry covers the VGPR (S3). Every return comes no earlier than the announcement of its load's last write (S2). ``mem_wr_done`` pulses only while a beat accepted in an earlier cycle is waiting for it (S13). The pulses that the memory model sends with nothing outstanding on purpose are exempt from S6 and S13, and the check fails if one of them finds a beat outstanding. The ring master never sends an access to the node while its previous access to the node has not been answered (S11).
    * - A8
      - Once a save has put its first read on ``rfS_rd_valid``, the read of its next beat is on the bus in every cycle n in which nothing can hold it: no ``rfS_rd_busy`` in cycle n-2, no writeback to that VGPR number (any wave) announced in cycle n-2, no entry of the wave covering the VGPR that is valid at the pins or was returned after cycle n-6, and room in the staging bank. The bench counts a bank as free once all 64 rows it held before have been accepted on ``mem_wr`` by cycle n-2, which is well after its read-out has ended, so for rows from 128 on the check applies only where the channel has kept up.
    * - A9
@@ -171,6 +192,8 @@ Assertions
      - From ``engine_ready`` on, ``mem_rsp_ready`` is low while ``mem_rsp_valid`` is high only in the cycle right after a beat was taken, when the beat's second word goes out.
    * - A11
      - In ``simd_slice_tb``, from the cycle ``restore_ready`` first rises for a restore until its ``done_valid``, every word the bench offers is taken in that cycle. The bench offers a word whenever the row is covered by a credit. It starts each restore with 64 credits, spends one on the low word of each row and gets one back with each ``restore_credit``, and it does not look at ``restore_ready`` before offering.
+   * - A12
+     - A save's ``trap_done_valid`` comes exactly in cycle n + 4, where n is the cycle of the ``mem_wr_done`` pulse that completes its last beat, or later only while every cycle from n + 4 on carries the completion of another trap (interface specification, section Write completion). The latency of 4 comes from the reference model through the case file. Pulses are counted at the pins by the rule of the specification: only while a beat taken in an earlier cycle waits for one, and only while ``engine_ready`` is high. So a pulse with nothing outstanding moves no save's cycle, and one that the engine counted would complete a later save one pulse early. A restore is not timed, because the specification gives no cycle for its completion.
 
 Each check was seen to fail on a bad input, by editing a copy of the bench: the rotation without the beat term, read data one cycle early, the latency limit set to 4, a busy announced to the model but not to the engine, a writeback compared one cycle early, the reset window shortened by a cycle, a trap sent before its load's issue, a return beat with one bit flipped, one digit of a model digest, and the ring handshake one cycle shorter and one longer. Each run failed at the first affected transfer with the message of that check. A8, the hold of the completion fields and the tag sweep of ``tag_error`` were seen to fail on edited scratch copies of the RTL, each carrying one of the mutants listed under Mutants below: a match precompute stuck at 1 or with its range test inverted, the VGPR advance taken at beat 1, ``trap_done_wave`` loaded in every cycle, and an issue to a valid tag 42 accepted.
 
@@ -210,7 +233,7 @@ Runs
      - 9,400
      - passes
    * - ``core_reset``
-     - A core reset in the middle of three traps, held loads on every SIMD, a tag error and ring traffic. In the first cycle with ``engine_ready`` high a load is issued, a trap sent and a ring access made, and the load's write lands late so that a lost notification would show in the saved data. The held loads' waves are then saved, so that an entry left valid would hang the save. A second reset with the engine idle.
+     - A core reset in the middle of three traps, held loads on every SIMD, a tag error and ring traffic. In the first cycle with ``engine_ready`` high a load is issued, a trap sent and a ring access made, and the load's write lands late so that a lost notification would show in the saved data. The held loads' waves are then saved, so that an entry left valid would hang the save. A second reset with the engine idle, with ``mem_wr_done`` pulsing in every cycle of the reset and of the wait for ``engine_ready`` after it, then a restore and a save, whose completion must come at its own pulse (A12). The run fails unless pulses were sent in both windows.
      - 2,100
      - passes
    * - ``ring_reset``
@@ -234,8 +257,8 @@ Runs
      - 32,100
      - passes
    * - ``write_order``
-     - Saves on all four SIMDs at once, with SGPRs, LDS and loads outstanding, in three phases: completions 100 to 600 cycles after acceptance, then 1 to 12 cycles with stalls on ``mem_wr`` and random returns, then long again with light back-pressure and writeback noise. Each saved wave is restored from the same ``trap_base`` in the cycle after its save's ``trap_done_valid``, and every restored VGPR lane, SGPR, state entry and LDS word is compared. Then four saves of 256 VGPRs with completions held until 4,104 beats are outstanding, released one a cycle, each again followed by its restore. The run fails unless all 16 restores went out in the cycle after their save's completion and more than 4,096 beats were outstanding at once.
-     - 27,200
+     - Saves on all four SIMDs at once, with SGPRs, LDS and loads outstanding, in three phases: completions 100 to 600 cycles after acceptance, then 1 to 12 cycles with stalls on ``mem_wr`` and random returns, then long again with light back-pressure and writeback noise. Each saved wave is restored from the same ``trap_base`` in the cycle after its save's ``trap_done_valid``, and every restored VGPR lane, SGPR, state entry and LDS word is compared. Then four saves of 256 VGPRs with completions held until 4,104 beats are outstanding, released one a cycle, each again followed by its restore. Then 21 steps of a save of the state record alone on SIMD 3, its pulse held one cycle longer on each step, beside a restore of one VGPR on SIMD 0, so that on one step both completions fall due in the same cycle. Then the wrap of both 16-bit counts: saves of 256 VGPRs with completions 1 to 12 cycles late bring the beats taken to 61,422, and four saves of 256 VGPRs, 128 SGPRs and 64 KB of LDS stream out with completions held until all their 8,228 beats are outstanding. The taken count wraps half way through them, and the release takes the completed count through the wrap. A restore of the state and SGPRs follows each in the cycle after its completion, and a last save comes after the wrap. ``mem_wr_done`` is sent with nothing outstanding before the first beat, with the first beat, after the last pulse of the fill and after the last pulse of the wrap. The run fails unless all 20 restores went out in the cycle after their save's completion, 8,228 beats were outstanding at once, more than 65,536 beats completed, at least four saves took their last beat past the wrap while the completed count was short of it, one completion waited behind another, and every kind of pulse above was sent.
+     - 106,400
      - passes
    * - ``simd_slice_tb`` ``restore``
      - The partition alone. Restores of 1, 24, 48, 64, 100, 128 and 256 VGPRs with partial lane counts, under a write port busy three cycles in four, 85% at random, never and 10%, then two restores back to back and a save of the restored wave. Words go out whenever a credit covers the row (A11), and the run fails if the credits ran out in fewer than 1,000 cycles.
@@ -246,7 +269,7 @@ Runs
      - 8,500
      - passes
 
-The twelve runs of ``context_engine_tb`` take about 6 s of Verilator run time on the RTL together, against the limit of 40 s, and the two of ``simd_slice_tb`` about 0.3 s. Each run prints its cycle count, the traps done and cut, the ring accesses and forwards, the number of return-to-read checks with the worst latency, the busy and writeback announcements placed next to a transfer, the save reads timed by A8 (and how many of them with a later entry of the wave valid), the traps sent in the cycle after their wave's issue, the write completions with the most beats outstanding, the traps sent in the cycle after the completion they follow, and the ring's burst forwards and timed answers. ``drain``, ``ring``, ``ring_reset``, ``tag_error``, ``workload`` and ``write_order`` fail when these show that the run missed its purpose.
+The twelve runs of ``context_engine_tb`` take 4.9 s of Verilator run time on the RTL together (``write_order`` 2.6 s of it), against the limit of 40 s, and the two of ``simd_slice_tb`` about 0.3 s. The whole bench check, the Verilator build included, takes about 32 s (``signoff run signoff/context_engine.toml --only bench -j 3``). Each run prints its cycle count, the traps done and cut, the ring accesses and forwards, the number of return-to-read checks with the worst latency, the busy and writeback announcements placed next to a transfer, the save reads timed by A8 (and how many of them with a later entry of the wave valid), the traps sent in the cycle after their wave's issue, the write completions with the most beats outstanding, the traps sent in the cycle after the completion they follow, the ring's burst forwards and timed answers, the saves completed at their cycle and behind another completion, the saves whose last beat passed a wrap of the counts, and the ``mem_wr_done`` pulses sent with nothing outstanding. ``core_reset``, ``drain``, ``ring``, ``ring_reset``, ``tag_error``, ``workload`` and ``write_order`` fail when these show that the run missed its purpose, and every run fails when a pulse it asked for was never sent.
 
 A bad-stimulus case, ``tests/cases/ring_overrun.hex``, is generated with the others but is not one of the runs. It sends a core-side read and then a second access to the node before the first is answered, and ``+test=ring_overrun`` must fail on A7 (S11).
 
@@ -314,10 +337,67 @@ For restore credits we ran the last phase of ``backpressure`` alone (one restore
 
 The long hold is gone with 64 credits, and the partition alone takes every word offered within 64 credits (A11, 17,456 words offered and none held). A10 caught more than the credit count, though. With 64 credits alone it still fired in 11 of the 12 runs, on holds of 1 to 8 cycles, 39 of them in ``restore_sizes``. They fell on the collector's returns and at the start of restores. The collector writes its SRAM one 64-bit entry a cycle, so a beat that arrives in two cycles takes eight to store. The top's specification (section Scalar and state collector) now takes a collector beat into input registers against a credit of one beat. With that change every run passes and no return is held beyond its second-word cycle.
 
+Completion cycle and the counts of write beats
+==============================================
+
+Trap control counts the beats taken on ``mem_wr`` and the ``mem_wr_done`` pulses modulo 2^16, and a save completes four cycles after the pulse that completes its last beat (interface specification, section Write completion). Three parts of that rule had no test: the exact cycle, a pulse with nothing outstanding, and the wrap of the counts. They are now covered by A12, the pulses of the memory model that complete nothing, and the wrap phase of ``write_order``.
+
+How many beats can be outstanding follows from the interface specification. A trap leaves the skid buffer only once the previous trap of its SIMD has completed, so at most four traps are in flight. A beat that still waits for its pulse belongs to a save that has not completed, since a save completes only once every beat up to its last has been reported. A save writes at most 2,057 beats (the state record, 8 SGPR beats, 1,024 VGPR beats and 1,024 LDS beats), so at most 8,228 beats can be outstanding. The 65,535 that sender rule S13 allows cannot be reached through the engine, and neither can 32,767. ``write_order`` holds all 8,228 at once.
+
+The wrap is placed so that it meets the most outstanding beats. The fill brings the beats taken to 61,422, half the held phase short of 2^16, so the taken count wraps in the middle of the four held saves. All four then have a target past the wrap while the completed count is still below it (the bench counts 4 such saves), and the release takes the completed count through the wrap one pulse a cycle. A compare of the counts by magnitude instead of equality fails there in one direction or the other, as the table below shows.
+
+In the RTL the saves of the twelve runs completed as A12 requires: 199 in cycle n + 4 and one, in the collision steps of ``write_order``, a cycle later behind the completion of the restore on SIMD 0. No pulse with nothing outstanding was counted: 4 were sent in ``write_order`` and 8 in ``core_reset`` (5 in reset, 3 before ``engine_ready``), and every save after them completed at its own pulse.
+
+Each new check was seen to fail once. The RTL copies below were scratch copies under the build folder, never committed, each with one edit in trap control. The bench and model copies were scratch copies as well, and a copy of the model wrote its case files into a scratch folder, which the bench read through ``+cases=``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - check
+     - bad input
+     - first failure
+   * - A12, late side
+     - model with a completion latency of 3, ``lanes``
+     - ``trap 0 (save simd 0 wave 0): no trap_done_valid in cycle 242, expected in cycle 242, 3 cycles after the mem_wr_done of its last beat``
+   * - A12, early side
+     - model with a completion latency of 5, ``lanes``
+     - ``trap 0 (save simd 0 wave 0): trap_done_valid in cycle 243, expected in cycle 244``
+   * - pulse with nothing outstanding ignored
+     - RTL counting every pulse (``beats_outstanding`` taken out of the count's enable), ``write_order``
+     - cycle 1089, ``trap 1 (save simd 1 wave 1): trap_done_valid in cycle 1089, expected in cycle 1091``, two pulses early after the idle pulse and the one with the first beat
+   * - pulse before ``engine_ready`` ignored
+     - the same RTL, ``core_reset``
+     - cycle 1742, ``trap 11 (save simd 1 wave 7): trap_done_valid in cycle 1742, expected in cycle 1743``, from the pulse in the last cycle before ``engine_ready`` rose
+   * - wrap, target compare
+     - RTL setting a save's beats done flag when the completed count is at or above its target, ``write_order``
+     - cycle 90722, the first held save completes with 61,422 beats completed before its last beat, 66,578 (A9, A12 and the image at completion)
+   * - wrap, pulses counted
+     - RTL counting a pulse only while the taken count is above the completed count, ``write_order``
+     - cycle 102844, ``trap 127 (save simd 0 wave 4): no trap_done_valid in cycle 102844``, every pulse after the wrap of the taken count dropped
+   * - A7 still fires on a pulse not asked for
+     - memory model with one more pulse in cycle 30, ``write_order``
+     - ``mem_wr_done with no beat outstanding from an earlier cycle``
+   * - a pulse asked for finds nothing outstanding
+     - memory model sending the pulse after the last without looking at its queue, ``write_order``
+     - cycle 28477, ``mem_wr_done meant to complete nothing was sent with a beat outstanding``
+   * - purpose of ``write_order`` and ``core_reset``
+     - model without the collision steps and the wrap phase, and without the pulses of ``core_reset``
+     - fewer than 8,228 beats outstanding, completed count short of 2^16, no completion behind another, fewer than four saves past the wrap, pulses not all sent; in ``core_reset``, pulses not sent in reset and before ``engine_ready``
+   * - a pulse asked for and never sent
+     - model asking for a pulse after the last at the end of ``lanes``
+     - ``a mem_wr_done with nothing outstanding was asked for and never sent``
+   * - case file without the latency
+     - ``lanes.hex`` as generated before this change
+     - ``BENCH FAIL: the case file gives no completion latency``
+   * - the model's beat count and wrap placement
+     - ``save_beat_count`` with 32-byte LDS beats, ``test_model.py``
+     - four tests fail, among them the beat count of a save and the 8,228 beats of the held saves
+
 Mutants
 =======
 
-We run the sign-off function checks on the RTL at both levels (design, bench, coverage and mutants), and both levels reach the bars. The partition's figures count ``simd_slice_tb`` as an extra bench. At a release only the design's own bench counts, and the partition then catches 29 of 30 and 18 of 20, still above the bars.
+We run the sign-off function checks on the RTL at both levels (design, bench, coverage and mutants), and both levels reach the bars. The figures below are from ``signoff run --only design,bench,coverage,mutants -j 3`` at each level on the bench of commit dd2002d. The partition's figures count ``simd_slice_tb`` as an extra bench. At a release only the design's own bench counts, and the partition then catches 29 of 30 and 18 of 20, still above the bars.
 
 .. list-table::
    :header-rows: 1
@@ -336,10 +416,10 @@ We run the sign-off function checks on the RTL at both levels (design, bench, co
    * - ``context_engine``
      - 28 of 30
      - 16 of 20
-     - 99.5% (966 of 971)
-     - 99.5% (397 of 399)
+     - 99.5% (1,009 of 1,014)
+     - 99.5% (402 of 404)
 
-The runs take 6.2 s of simulation at the top and 5.1 s at the partition, the extra bench included.
+The runs took 4.9 s of simulation at the top when the bench ran alone, and 6.7 s at the partition, the extra bench included, beside the coverage build. No mutant of this draw falls in the counts of write beats. The scratch copies of the RTL under Completion cycle and the counts of write beats stand in for them.
 
 Earlier rounds lifted the partition's figures with A8 and the tag sweep of ``tag_error``. Single entries of the match precompute held at 1, or with the range test of the following VGPR inverted, and the VGPR advance taken at beat 1 as well as beat 3 only hold a save read for a cycle, and the content of the save stays right, so only A8 shows them. An issue to a valid tag that was accepted without an error is shown by the tag sweep, and ``trap_done_wave`` loaded in every cycle at the top by the hold check of the completion fields. The partition's last two survivors, ``command_busy`` stuck at 0 and ``save_ready`` stuck at 1 in ``save_finished``, cannot be seen at the top's ports, because trap control never offers a busy partition a command and completes a save only once its beats are taken on ``mem_wr``. ``simd_slice_tb`` catches both, with its check that ``cmd_ready`` stays low while a command is open and a stall of ``save_ready`` on the last word of a save.
 
@@ -359,7 +439,7 @@ Six survivors remain at the top, and no legal traffic can show any of them at it
      - The LDS staging would then take restore words outside a restore. Reads with id 5 are issued only during a restore, and S9 forbids a return without a read.
    * - bit 0 of the command register's VGPR count in the slice port of partition 3 set while the register holds (``engine_slice_port.sv`` line 60)
      - The count is corrupted only from the cycle after the register is loaded. The partition takes the command in that cycle, because trap control sends a command only to an idle partition, so the partition never reads the held value.
-   * - ``beat_done`` stuck at 1 in the distributor's ``spare_valid_next`` (``engine_restore_distributor.sv`` line 47)
+   * - ``beat_done`` stuck at 1 in the distributor's ``spare_valid_next`` (``engine_restore_distributor.sv`` line 51)
      - The spare entry would then never empty once loaded. It is loaded only when a destination stalls the word bus, which credits prevent, and a loaded spare holds ``mem_rsp_ready`` low, which A10 would report. The spare's lines are the only ones of the distributor not covered.
    * - ``in_ready`` stuck at 1 in the restore skid buffer of slice port 0 (``skid_buffer.sv`` line 25)
      - The skid would then take a word while full. It never fills, because the partition takes every word within its credits (A11).
@@ -376,9 +456,9 @@ Misses and weaknesses
 - A8 and the hold of the completion fields between pulses go beyond the interface specification as written, which states only the return-to-read limit and leaves the fields undefined between pulses. Both follow the RTL and the specification's save-issue decision, and the interface specification is to state them.
 - A8 counts a staging bank as free only once the channel has accepted its rows, so from row 128 on it times reads only where the channel has kept up with the saves.
 - The first read of a save is not timed, because the interface gives no bound from the trap's acceptance to it. A save held before its first read shows only as a hang, through the watchdog.
-- The engine's counts of beats taken and completed wrap at 2^16. The bench reaches 4,104 beats outstanding and at most about 6,100 beats between core resets, so neither 32,767 outstanding beats nor a wrap of the counts is tested.
-- A9 bounds a save's ``trap_done_valid`` from below only. The interface specification puts it four cycles after the completing pulse, which is not checked, so a save that waits too long shows only through the watchdog.
-- The memory model never sends a ``mem_wr_done`` pulse without a beat waiting for it, because A7 forbids it. The engine's rule to ignore such a pulse is not tested.
+- At most 8,228 ``mem_wr`` beats can be outstanding (see Completion cycle and the counts of write beats), so the limit of 65,535 in sender rule S13 is never approached. No save is given a target of exactly 0 modulo 2^16.
+- A restore's ``trap_done_valid`` is checked only for coming after its last write, because the specification gives no cycle for it.
+- Two completions falling due in one cycle are reached once, with the restore on SIMD 0 going first and the save on SIMD 3 a cycle later. The opposite order, which the interface also allows, is not seen.
 - S11 is checked on the bench's own ring master. The node's answer to a second access while one is open is specified but is not part of a passing run.
 - ``simd_slice_tb`` starts sending a restore's words once ``restore_ready`` has risen for it, and drives no notifications and no writebacks. Those are covered by the top's bench.
 - At the top, an LDS read issued in the cycle an LDS bank is freed is never reached, and neither is the distributor's spare entry, which only a stalled destination would fill.

@@ -190,10 +190,12 @@ Known misses:
   In shift it passes (hold +11.6 ps at FF).
   The partitions' `done_wave` outputs are unread at the top by
   specification, and the check names them so.
-- The bench does not cover 32,767 outstanding write beats or a wrap of the
-  16-bit completion counters, does not send a `mem_wr_done` with nothing
-  outstanding, and checks only that `trap_done_valid` is not early, not its
-  exact cycle.
+- The bench holds at most 8,228 write beats outstanding, the most that one
+  save in flight per SIMD can write, so 32,767 outstanding beats (and the
+  65,535 that the memory side may leave unreported) are never reached. A
+  restore's `trap_done_valid` is checked only for coming after its last
+  write, since the specification gives no cycle for it
+  (doc/verification.rst, Completion cycle and the counts of write beats).
 - A restore is slower at long memory latency with one bank of credits:
   about 2,841 cycles for 128 VGPRs at a read latency of 200 cycles, against
   1,617 with two banks (doc/specification.rst, Restore time).
