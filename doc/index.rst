@@ -8,4 +8,4 @@ The context save engine saves a wave's VGPRs, SGPRs, LDS allocation and hardware
 - `Interface <interface.html>`_: every port, its cycle behaviour, the ring registers and the sender rules
 - `Design review <design_review.html>`_: the review findings on the architecture plan and their fixes
 - `Protocol models <models.html>`_: the Murphi models of the save path
-- Integration notes: to come
+- `Integration notes <integration.html>`_: the hand-off views, outline and pins, clocks, resets, port budgets, power, SRAM views, revisions and known misses
