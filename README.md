@@ -247,6 +247,7 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make top-cts top-groute top-route top-eco top-gds top-final` | the same for the top, on the routed partition's views, with its global route (repairs, global routing and the gate for detailed routing) a stage of its own |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's checks |
 | `make checks` | the project's own checks: scan shift through every chain, flat timing across the levels, utilization, SLVT share, channel widths and clock arrival at the partition boundary |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) into `build/handoff/`, from the routed databases in `SLICE_BUILD` and `TOP_BUILD`, and with `REVISION=eco` the second stepping's views into `build/handoff/eco/` (doc/integration.rst) |
 
 `THREADS` sets the thread count of every run (8 by default); results repeat
 exactly at a fixed count. The partition of simd_slice_route_6 took 67
