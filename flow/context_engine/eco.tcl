@@ -391,6 +391,10 @@ proc balance_port_registers {} {
       [$pad findITerm Y] connect $output
       $input_iterm connect $output
       $driver setDoNotTouch $held
+      # Supplies first: the closing global_connect passes over a cell held
+      # with dont-touch, and the grid check found this pad's VDD and VSS
+      # open (context_engine_final_5).
+      global_connect
       $pad setDoNotTouch $held
       set shift $port_pad_delay
     } else {
