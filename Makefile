@@ -47,7 +47,7 @@ include flow/scripts.mk
 COMMON_TCL := flow/common/load.tcl flow/common/constraints.tcl
 
 .PHONY: slice-synth slice-floorplan slice-macros slice-pins slice-pdn slice-taps slice-global slice-place slice-report slice-model slice-views slice
-.PHONY: top-synth top-floorplan top-macros top-pins top-pdn top-taps top-global top-place top-report top
+.PHONY: top-synth top-units top-floorplan top-macros top-pins top-pdn top-taps top-global top-place top-report top
 .PHONY: ci-flow model flow clean-flow
 
 # PARTITION STAGES
@@ -140,6 +140,16 @@ top-synth: $(SS_LIBS)
 	@printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > $(TOP_BUILD)/abc.constr
 	@env $(TOP_ENV) $(SYNTH_ENV) MACRO_LIB_FILES="$(TOP_SYNTH_LIBS)" OUTPUT=$(TOP_BUILD)/synth.v ABC_CONSTR=$(TOP_BUILD)/abc.constr \
 	  $(STAGE) $(TOP_BUILD) synth flow/synth.tcl $(TOP_RTL) -- $(YOSYS) flow/synth.tcl
+
+# Cells and flops by unit, from a synthesis that keeps each unit and skid
+# buffer a module of its own. It is not a flow stage, and nothing reads it.
+TOP_UNITS_BUILD := build/context_engine_units
+top-units: $(SS_LIBS)
+	@mkdir -p $(TOP_UNITS_BUILD)
+	@printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > $(TOP_UNITS_BUILD)/abc.constr
+	env $(TOP_ENV) $(SYNTH_ENV) MACRO_LIB_FILES="$(TOP_SYNTH_LIBS)" OUTPUT=$(TOP_UNITS_BUILD)/synth.v ABC_CONSTR=$(TOP_UNITS_BUILD)/abc.constr \
+	  $(YOSYS) scripts/unit_sizes.tcl > $(TOP_UNITS_BUILD)/synth.log
+	python3 scripts/size_check.py $(TOP_UNITS_BUILD)/synth.v --top context_engine --units
 
 top-floorplan: top-synth
 	@$(if $(TOP_PARTITION_STEP),$(MAKE) --no-print-directory $(TOP_PARTITION_STEP))

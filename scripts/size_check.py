@@ -112,15 +112,7 @@ def count_cells(modules, top):
     return counts
 
 
-def report(netlist, top, plan):
-    modules = load_netlist(netlist)["modules"]
-    top = find_top(modules, top)
-    if plan is None:
-        if top not in PLANNED_CELLS:
-            raise CheckError(f"no planned size for {top}: give --plan")
-        plan = PLANNED_CELLS[top]
-    counts = count_cells(modules, top)
-
+def tally(counts):
     classes = Counter()
     macros = Counter()
     for cell_type, number in counts.items():
@@ -128,9 +120,43 @@ def report(netlist, top, plan):
         classes[kind] += number
         if kind == "macro":
             macros[cell_type] += number
-
     logic_cells = sum(classes[kind] for kind in ("logic", "flop", "latch", "clock_gate", "generic"))
     total_cells = logic_cells + classes["buffer"] + classes["tie"]
+    return classes, macros, logic_cells, total_cells
+
+
+# UNITS
+# A netlist that keeps its units as modules gives a row for each instance,
+# counted through every level below it.
+def print_unit_row(label, counts):
+    classes, _, logic_cells, total_cells = tally(counts)
+    print(f"  {label:<40} {logic_cells:>8} {total_cells:>8} {classes['flop']:>8} {classes['clock_gate']:>6}")
+
+
+def print_units(modules, name, path, depth):
+    print_unit_row("  " * depth + path, count_cells(modules, name))
+    own = Counter()
+    children = []
+    for instance, cell in sorted(modules[name].get("cells", {}).items()):
+        cell_type = cell["type"]
+        if cell_type in modules and not is_black_box(modules[cell_type]):
+            children.append((instance, cell_type))
+        else:
+            own[cell_type] += 1
+    if children and own:
+        print_unit_row("  " * (depth + 1) + "(own cells)", own)
+    for instance, cell_type in children:
+        print_units(modules, cell_type, instance, depth + 1)
+
+
+def report(netlist, top, plan, units=False):
+    modules = load_netlist(netlist)["modules"]
+    top = find_top(modules, top)
+    if plan is None:
+        if top not in PLANNED_CELLS:
+            raise CheckError(f"no planned size for {top}: give --plan")
+        plan = PLANNED_CELLS[top]
+    classes, macros, logic_cells, total_cells = tally(count_cells(modules, top))
     limit = int(MARGIN * plan)
 
     rows = [
@@ -151,6 +177,9 @@ def report(netlist, top, plan):
         print(f"  {label:<30} {value:>8}")
     for cell_type, number in sorted(macros.items()):
         print(f"  {'instances of ' + cell_type:<30} {number:>8}")
+    if units:
+        print(f"  {'instance':<40} {'logic':>8} {'total':>8} {'flops':>8} {'gates':>6}")
+        print_units(modules, top, top, 0)
 
     misses = []
     if logic_cells > limit:
@@ -204,6 +233,7 @@ def main():
     parser.add_argument("netlist", nargs="?", help="Yosys JSON (.json) or Verilog netlist")
     parser.add_argument("--top", help="top module (default: the one module nothing instantiates)")
     parser.add_argument("--plan", type=int, help="planned cells (default: the specification's figure for the top)")
+    parser.add_argument("--units", action="store_true", help="also count each instance below the top")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
@@ -215,7 +245,7 @@ def main():
         netlist = Path(args.netlist)
         if not netlist.is_file():
             raise CheckError(f"missing {netlist}")
-        result = report(netlist, args.top, args.plan)
+        result = report(netlist, args.top, args.plan, args.units)
     except CheckError as error:
         print(f"SIZE ERROR: {error}")
         return 2

@@ -241,6 +241,7 @@ it (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the partition's flow through placement with its floorplan and scan checks, the four-state reset check and the size check |
+| `make top-units` | the top's cells and flops for each unit and skid buffer, from a synthesis that keeps them apart (runs/sizing.rst) |
 | `make model` | the Murphi models of the notification order and the save-issue pipeline (outside CI, about four minutes) |
 | `make slice`, `make top` | the flow of each level through placement, one checkpoint a stage, under `build/` |
 | `make slice-cts slice-route slice-eco slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), the ECO stage on the extracted routing with fill, GDS, final reports and its views for the top |
