@@ -30,9 +30,11 @@ The engine has two levels. The partition serves one SIMD, is hardened once and i
    * - top
      - ``context_engine``
      - 1
-     - 17,000 of its own
-     - 7,000
+     - 37,000 of its own
+     - 12,900
      - 4 x ``fakeram_256x128`` (16.72 x 84 um), 1 x ``fakeram7_128x64`` (16.72 x 21.6 um)
+
+The top's figures come from the frozen RTL, synthesized by the flow and counted as the size check counts them, without buffers, tie cells, partitions and macros: 36,963 cells and 12,870 flops (runs/sizing.rst, Top size). The first plan gave the top 17,000 cells and 7,000 flops. It counted each wide bus about once, while the RTL registers every 256-bit stream at both ends of its crossing of the north band and each 512-bit memory port in two entries, so about 11,000 of the top's flops hold wide data. The size check holds each level to 1.5 times its planned cells.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +427,7 @@ The north band carries the write arbiter, the restore distributor and address ge
 
 M2, M4 and M6 offer 25.9, 20.8 and 15.6 horizontal tracks per um. We count about 20% of M2 as usable (the rest is taken by cell pins) and about 80% of M4 and M6, which leaves room for the M6 straps. That gives about 34 usable tracks per um, so the cut alone needs 37 um. The first plan gave the band 40 um.
 
-That count leaves out the band's own wiring, which the measured logic makes the larger part. The top's own logic came out at about 37,000 cells and 12,800 flops, against the 17,000 and 7,000 planned, and at about 9,600 um2 after placement repair, against the 3,000 to 4,000 um2 planned. A third of it gathers within 50 um of the band's centre, where the arbiter's six 256-bit holding registers, the distributor and address generation meet the memory channel. Global routes on the routed partition's size gave:
+That count leaves out the band's own wiring, which the measured logic makes the larger part. The top's own logic came out at about 37,000 cells and 12,900 flops, against the first plan's 17,000 and 7,000, and at about 9,600 um2 after placement repair, against the 3,000 to 4,000 um2 planned. A third of it gathers within 50 um of the band's centre, where the arbiter's six 256-bit holding registers, the distributor and address generation meet the memory channel. Global routes on the routed partition's size gave:
 
 .. list-table::
    :header-rows: 1
