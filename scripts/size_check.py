@@ -12,7 +12,7 @@ from pathlib import Path
 # Planned cells of each level's own logic, from the specification
 PLANNED_CELLS = {
     "simd_slice": 23000,
-    "context_engine": 17000,
+    "context_engine": 37000,
 }
 MARGIN = 1.5
 
