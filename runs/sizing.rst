@@ -275,7 +275,41 @@ Plan from the frozen RTL
 We plan the top's own logic at 37,000 cells and 12,900 flops, the flat
 netlist's figures rounded, in the specification's table of levels. The
 size check holds the flat netlist to 1.5 times the plan, 55,500 cells,
-as it holds the partition.
+as it holds the partition, and the top's row in the pending list is gone.
+
+On commit 03dc636 we gave the check a plan that is too small through its
+``--plan`` option, run as a CI step so that the pending list applies. It
+failed, and with no pending row the step fails the run::
+
+    $ python3 scripts/run_checks.py size_check_context_engine \
+        "python3 scripts/size_check.py build/context_engine/synth.v --top context_engine --plan 24000"
+      planned cells                     24000
+      limit (1.5 x plan)                36000
+    SIZE FAIL: logic cells 36963 > 36000; total cells 39501 > 36000
+    FAIL  size_check_context_engine (4 s), exit 1
+    0 passed, 1 failed
+
+The two CI steps of the top's size, with the commands of ``make ci``, then
+passed on the same commit::
+
+    PASS  synth_context_engine (32 s)
+      planned cells                     37000
+      limit (1.5 x plan)                55500
+      logic cells                       36963
+      total cells                       39501
+    SIZE PASS
+    PASS  size_check_context_engine (5 s)
+    2 passed, 0 failed
+
+=================  ===========  ===========
+top's own logic    first plan   frozen RTL
+=================  ===========  ===========
+planned cells      17,000       37,000
+est. flops         7,000        12,900
+check limit        25,500       55,500
+measured cells     36,963       36,963
+size check         fails        passes
+=================  ===========  ===========
 
 We did not place the netlist with the units kept apart. It only shares out
 the count. The size check holds cells, and no check holds the flops, which
