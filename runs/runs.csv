@@ -72,3 +72,8 @@ context_engine_final_4,context_engine,GDS and final reports of eco_9 (hold at FF
 context_engine_eco_10,context_engine,eco_9 with the clock buffer copies placed beside their originals (the stage's closing figures; clock slew 174.2 ps at TT; final report stopped),-28.1,-7799.9,-39.0,0,0,not measured
 context_engine_eco_11,context_engine,"ECO stage on route_13 as committed: SDC read again on the extraction, hold cells trimmed on setup paths, slow wires split, port register pads (the stage's closing figures)",-37.8,-7929.8,-0.9,0,0,11708
 context_engine_final_5,context_engine,GDS and final reports of eco_11 (port registers 25.1 ps at SS; signoff not yet run),-37.8,-11592.1,-0.9,0,0,11708
+context_engine_cts_11,context_engine,"tree stage on place_25 with one trunk repeater on the first level and none below (register mean 683.2 ps at SS; not routed)",-16.1,-21.3,-17.5,not run,not run,10961
+context_engine_cts_12,context_engine,"tree stage as cts_11 with BUFx24 trunk drivers and a double width and spacing rule on the trunk (mean 709.1 ps; not routed)",-4.1,-10.4,-19.5,not run,not run,10988
+context_engine_cts_13,context_engine,"tree only: the 11 deep clock gates fed from the trunk's upper levels (mean 706.4 ps; stopped before repair)",not run,not run,not run,not run,not run,not measured
+context_engine_cts_14,context_engine,"tree stage with the 11 deep clock gates on a branch of their own from the root and the trunk rule (mean 638.1 ps, spread at FF 78.7 ps, 8,590 hold buffers; not routed)",-10.4,-17.4,-26.0,not run,not run,11085
+context_engine_cts_15,context_engine,"tree only: cts_14 without the head buffer (mean 651.4 ps; stopped before repair)",not run,not run,not run,not run,not run,not measured
