@@ -563,7 +563,7 @@ Clocking
 
 ``core_clk`` enters at the centre of the top's north edge and runs as a trunk along the north band to each partition's clock pin at the centre of its north edge. ``ring_clk`` enters at the west edge and reaches only the ring side of the ring node. SRAM clock pins hang on the register tree, not on a separate macro tree.
 
-Because port budgets count from the mean arrival, insertion delay itself costs nothing, but skew among the port registers and an offset between the levels do. The budget at the partition boundary is as follows.
+Port budgets count from the mean arrival, so insertion delay cancels from the nominal budget, and skew among the port registers and an offset between the levels eat it. Insertion still costs under OCV. The input delays count from a reference register near the mean, which setup takes 5% late, while it takes the capture register 5% early, and the two share only the root. Each input window therefore loses about 10% of the level's insertion at SS, and hold at FF loses the same share on the other side. The budget at the partition boundary is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +582,39 @@ Because port budgets count from the mean arrival, insertion delay itself costs n
    * - hold margin left inside the partition for flat timing
      - 6 ps
 
-The 6 ps hold margin is kept because flat timing can read hold inside a block a few ps worse than the block's own run. The top's own insertion is to be measured. At FF the trunk and the partition tree shrink by similar factors, and flat timing across both levels at both corners shows the result. The paths between the register slices and the partitions have only a flop and 60 um of wire, so at FF with the two 30 ps terms above their hold may need buffers, which the top's hold repair adds.
+The 6 ps hold margin is kept because flat timing can read hold inside a block a few ps worse than the block's own run. At FF the trunk and the partition tree shrink by similar factors, and flat timing across both levels at both corners shows the result. The paths between the register slices and the partitions have only a flop and 60 um of wire, so at FF with the two 30 ps terms above their hold may need buffers, which the top's hold repair adds.
+
+Top clock distribution
+----------------------
+
+The clock pin sits at the centre of the north edge, above the middle of the band. A root buffer under the pin drives two things. One is a branch of its own to the four partition clock pins, at the centres of the partitions' north edges. The other is a head buffer and the trunk, a binary tree along the middle of the band in three levels that ends at the centres of the eight tile columns, each 132 um wide. The trunk's first level spans 264 um with two repeaters, the second 132 um with one, the third 66 um, so every path from the centre is 462 um long and passes six BUFx16f stages. The wires run on M6, with M7 for the jogs. Each column's node drives the tile's loads (taps for ungated registers, clock gates and SRAM clock pins) through group buffers, and the loads below the band's floor hang on the second level through a driver at the partitions' edge.
+
+The levels and their delays at SS, from the routed top (context_engine_final_5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - delay
+     - time
+   * - port, root and head buffers
+     - 68 ps
+     - 68 ps
+   * - centre node and six trunk stages, 462 um
+     - 351 ps
+     - 419 ps
+   * - column node to a load's clock pin
+     - 60 to 110 ps
+     - about 480 ps
+   * - tree below the load, median
+     - 93 ps
+     - about 575 ps
+   * - tree below the clock gates whose registers spread 270 to 400 um
+     - 170 to 220 ps
+     - about 700 ps
+
+The trunk takes about 68 ps per 100 um at SS, most of it the BUFx16f's own delay into 24 to 44 fF. Every load is padded to the latest, so the register mean that the top reaches is set by the deep clock gates at the trunk's far end, 712 ps at SS (context_engine_final_3), and each partition's clock pin is brought to that mean less the partition's insertion, about 515 ps. Under the 5% OCV that mean costs each input window about 71 ps at SS. Shorter distributions were tried and are recorded with their figures in the run records (top clock insertion). The present structure cannot go much below 600 ps, because its median load already comes at about 575 ps, and a shorter top needs the deep clock gates copied per region with their enables registered near each copy, which is an RTL change.
 
 Power grid and IR drop
 ======================
