@@ -81,7 +81,7 @@ def buffer_beats(trap):
 
 class Trap:
     def __init__(self, restore, simd, wave, lanes, base, vgpr_count, sgpr_count, lds_base, lds_size,
-                 measure=False, aborted=False, follows=None):
+                 measure=False, aborted=False, follows=None, timed=False, staged=0):
         self.restore = restore
         self.simd = simd
         self.wave = wave
@@ -94,6 +94,11 @@ class Trap:
         self.measure = measure
         self.aborted = aborted
         self.follows = follows
+        self.timed = timed          # predict stall holds and vgpr_save_cycles
+        self.staged = staged        # rows the save can stage before its first VGPR beat, 0 if unknown
+        self.first_rows = 0
+        self.stall_holds = 0
+        self.save_cycles = 0
         self.expect_error = False
         self.digest = 0
         self.ident = 0
@@ -309,6 +314,170 @@ class Engine:
         self.trap_count = 0
 
 
+# SAVE TIMING OF ONE PARTITION
+# A cycle model of one partition's save with nothing holding the save and
+# save_ready high, register by register as in the RTL. Cycle 0 is the first
+# cycle with the command registers loaded (cycle a of the specification).
+
+BASE_REVISION, ECO_REVISION = "base", "eco"
+REVISIONS = (BASE_REVISION, ECO_REVISION)
+BANK_ROWS = 64
+EARLY_ROWS = 16                 # rows written before a filling bank is read out (second stepping)
+READ_TO_WRITE = 5               # decision to the staging row write
+TRAP_TO_COMMAND = 4             # trap accepted at the top pins to cycle a
+WORD_TO_BEAT = 2                # high word at the partition pins to its beat accepted on mem_wr
+
+
+def readout_rows(revision):
+    return EARLY_ROWS if revision == ECO_REVISION else BANK_ROWS
+
+
+class SaveTiming:
+    def __init__(self, vgpr_count, revision=BASE_REVISION):
+        assert vgpr_count > 0 and revision in REVISIONS
+        self.last_row = 4 * vgpr_count - 1
+        self.eco = revision == ECO_REVISION
+        self.decisions = []
+        self.words = []
+        self.held = []              # cycles in which the stall alone held the decision
+        self.lost_cycles = 0
+        self.run()
+
+    def run(self):
+        # sequencer and reservation
+        issue_enable, save_row, fill_ready = False, 0, True
+        fill_bank, fill_row, reserved = 0, 0, 0
+        bank_open = [True, True]
+        in_flight = [False] * (READ_TO_WRITE - 1)
+        # write side
+        write_valid, write_bank, write_row, written = False, 0, 0, 0
+        readable, final_row, holds_last = [False, False], [0, 0], [False, False]
+        # read-out, row register and packer
+        read_bank, read_row = 0, 0
+        flight, flight_bank, flight_final, flight_last = False, 0, False, False
+        row_valid, row_last, word_high = False, False, False
+        out_valid, out_last = False, False
+        # stall
+        read_lost, save_stall = False, False
+
+        cycle = 0
+        while True:
+            if cycle == 1:
+                issue_enable = True
+
+            # SAVE-ISSUE DECISION
+            reserve = issue_enable and fill_ready and not save_stall
+            if issue_enable and fill_ready and save_stall:
+                self.held.append(cycle)
+            reserve_last = reserved == self.last_row
+            reserve_close = fill_row == BANK_ROWS - 1 or reserve_last
+
+            # WRITE SIDE
+            write_last = written == self.last_row
+            write_close = write_row == BANK_ROWS - 1 or write_last
+
+            # READ-OUT
+            early = (self.eco and write_bank == read_bank and write_row >= EARLY_ROWS
+                     and read_row < write_row)
+            read_start = not flight and (readable[read_bank] or (early and not write_valid))
+            read_wait = not flight and early and write_valid
+            word_valid = row_valid
+            row_take = word_valid and word_high
+            row_load = flight and (not row_valid or row_take)
+            released = [row_load and flight_final and flight_bank == bank for bank in (0, 1)]
+            ready_after_reserve = (not reserve_close or bank_open[1 - fill_bank]
+                                   or released[1 - fill_bank])
+            ready_after_idle = bank_open[fill_bank] or released[fill_bank]
+
+            if out_valid:
+                self.words.append(cycle)
+                if out_last:
+                    return
+            if reserve:
+                self.decisions.append(cycle)
+            if read_wait:
+                self.lost_cycles += 1
+
+            # EDGE
+            next_open = list(bank_open)
+            next_readable = list(readable)
+            for bank in (0, 1):
+                if released[bank]:
+                    next_open[bank] = True
+                    next_readable[bank] = False
+                elif reserve and reserve_close and fill_bank == bank:
+                    next_open[bank] = False
+                if write_valid and write_close and write_bank == bank:
+                    next_readable[bank] = True
+                    final_row[bank] = write_row
+                    holds_last[bank] = write_last
+            bank_open, readable = next_open, next_readable
+
+            fill_ready = ready_after_reserve if reserve else ready_after_idle
+            if reserve:
+                fill_bank, fill_row = (1 - fill_bank, 0) if reserve_close else (fill_bank, fill_row + 1)
+                reserved = 0 if reserve_last else reserved + 1
+                save_row += 1
+                issue_enable = not reserve_last
+
+            if write_valid:
+                write_bank, write_row = (1 - write_bank, 0) if write_close else (write_bank, write_row + 1)
+                written = 0 if write_last else written + 1
+            write_valid = in_flight[-1]
+            in_flight = [reserve] + in_flight[:-1]
+
+            if read_start:
+                flight_bank = read_bank
+                flight_final = readable[flight_bank] and read_row == final_row[flight_bank]
+                flight_last = flight_final and holds_last[flight_bank]
+            if row_load:
+                read_bank, read_row = (1 - read_bank, 0) if flight_final else (read_bank, read_row + 1)
+            flight = read_start
+
+            in_fire = word_valid
+            out_valid = in_fire
+            if in_fire:
+                out_last = word_high and row_last
+            if row_load:
+                row_valid, row_last = True, flight_last
+            elif row_take:
+                row_valid = False
+            if word_valid:
+                word_high = not word_high
+
+            read_lost, save_stall = read_wait and not read_lost, read_wait and read_lost
+            cycle += 1
+            assert cycle < 100000, "save did not complete"
+
+    @property
+    def stall_holds(self):
+        return len(self.held)
+
+    @property
+    def first_word(self):
+        return self.words[0]
+
+    @property
+    def last_word(self):
+        return self.words[-1]
+
+    # beat of the first row accepted on mem_wr, counted from the trap's acceptance
+    @property
+    def first_beat(self):
+        return TRAP_TO_COMMAND + self.first_word + 1 + WORD_TO_BEAT
+
+    # rows written to staging by then: a row is staged READ_TO_WRITE cycles after its decision
+    @property
+    def first_beat_rows(self):
+        beat = self.first_word + 1 + WORD_TO_BEAT
+        return sum(1 for decision in self.decisions if decision + READ_TO_WRITE < beat)
+
+    # vgpr_save_cycles: trap accepted at the top pins to the last VGPR beat accepted on mem_wr
+    @property
+    def save_cycles(self):
+        return TRAP_TO_COMMAND + self.last_word + WORD_TO_BEAT
+
+
 # PROGRAM RECORDS
 
 OPCODES = {
@@ -337,9 +506,10 @@ def field(value, low, width):
 
 
 class Program:
-    def __init__(self, name, node_id, max_cycles):
+    def __init__(self, name, node_id, max_cycles, revision=BASE_REVISION):
         self.name = name
         self.node_id = node_id
+        self.revision = revision
         self.ops = []
         self.traps = []
         self.engine = Engine(node_id)
@@ -372,10 +542,10 @@ class Program:
         self.add("WAIT_TRAP", field(ident, 0, 16))
 
     def trap(self, restore, simd, wave, vgpr_count, base, lanes=64, sgpr_count=0, lds_base=0,
-             lds_size=0, measure=False, aborted=False, follows=None):
+             lds_size=0, measure=False, aborted=False, follows=None, timed=False, staged=0):
         assert follows is None or follows < len(self.traps)
         trap = Trap(restore, simd, wave, lanes, base, vgpr_count, sgpr_count, lds_base, lds_size,
-                    measure, aborted, follows)
+                    measure, aborted, follows, timed, staged)
         trap.ident = len(self.traps)
         self.traps.append(trap)
         self.add("TRAP", trap)
@@ -437,6 +607,7 @@ class Program:
             name, fields, _ = op
             if name == "TRAP":
                 engine.trap(fields)
+                self.expect_timing(fields)
                 if not fields.aborted:
                     unconfirmed.append(fields.ident)
             elif name == "WAIT_IDLE":
@@ -483,6 +654,17 @@ class Program:
                 elif asserted:
                     engine.scratch = 0
 
+    # The first VGPR beat is predicted where the save stops at its read-out
+    # threshold (a held load, or its last row); a timed save runs alone.
+    def expect_timing(self, trap):
+        threshold = min(readout_rows(self.revision), 4 * trap.vgpr_count)
+        trap.first_rows = trap.staged if trap.staged == threshold else 0
+        if trap.timed:
+            timing = SaveTiming(trap.vgpr_count, self.revision)
+            trap.first_rows = timing.first_beat_rows
+            trap.stall_holds = timing.stall_holds
+            trap.save_cycles = timing.save_cycles
+
     def encode(self, op):
         name, fields, expected = op
         word = OPCODES[name] << 248
@@ -494,8 +676,12 @@ class Program:
                      | field(trap.lds_size, 47, 17) | field(trap.base, 64, 48)
                      | field(int(trap.expect_error), 112, 1) | field(int(trap.measure), 113, 1)
                      | field(int(trap.aborted), 114, 1) | field(int(trap.follows is not None), 115, 1)
+                     | field(int(trap.timed), 116, 1) | field(trap.first_rows, 117, 11)
                      | field(trap.digest, 128, 64) | field(trap.ident, 192, 16)
-                     | field(trap.follows or 0, 208, 16))
+                     | field(trap.follows or 0, 208, 16) | field(trap.stall_holds, 224, 12)
+                     | field(trap.save_cycles, 236, 12))
+        elif name == "CONFIG":
+            word |= fields | field(int(self.revision == ECO_REVISION), 40, 1)
         elif name == "RING":
             write, index, data, mask, wait, error_allowed, node, _, overrun = fields
             word |= (field(int(write), 0, 1) | field(int(wait), 1, 1) | field(int(error_allowed), 2, 1)
@@ -531,11 +717,11 @@ def region(index):
     return BASE + REGION * index
 
 
-def run_workload():
-    program = Program("workload", NODE_ID, 60000)
+def run_workload(revision=BASE_REVISION):
+    program = Program("workload", NODE_ID, 60000, revision)
     # throughput figure: one SIMD saving alone, channel always ready
     program.mode()
-    program.save(0, 0, 128, region(0), measure=True)
+    program.save(0, 0, 128, region(0), measure=True, timed=revision == ECO_REVISION)
     program.wait_idle()
 
     rng = random.Random(11)
@@ -570,8 +756,8 @@ def run_workload():
     return program
 
 
-def run_drain():
-    program = Program("drain", NODE_ID, 40000)
+def run_drain(revision=BASE_REVISION):
+    program = Program("drain", NODE_ID, 40000, revision)
     program.mode(busy=BUSY_PREDICTED, writeback=WRITEBACK_PREDICTED)
     # loads outstanding at the trap, each register waiting for its own return
     program.load(0, 0, 5, 1, delay=150)
@@ -651,6 +837,34 @@ def run_drain():
     for step in range(10):
         program.save(0, 4 + step % 4, 2, region(5 + step))
         program.wait_idle()
+    if revision == ECO_REVISION:
+        staging_phase(program)
+    program.end()
+    return program
+
+
+# Saves held by a load at VGPR 3, 4 and 16 (rows 12, 16 and 64) long enough for
+# a read-out that may start to reach mem_wr, and a save of 12 rows in all. Wave
+# 11, because waves 12 to 15 take the bench's background writebacks.
+def staging_phase(program):
+    program.mode()
+    for simd, vgpr in enumerate((3, 4, 16)):
+        program.load(simd, 11, vgpr, 1, tag=1, delay=5, hold=True)
+    for simd, vgpr in enumerate((3, 4, 16)):
+        program.save(simd, 11, 32, region(40 + simd), staged=4 * vgpr)
+    program.save(3, 11, 3, region(43), staged=12)
+    program.delay(600)
+    for simd in range(3):
+        program.release(simd, 1)
+    program.wait_idle()
+
+
+def run_staging(revision=BASE_REVISION):
+    program = Program("staging", NODE_ID, 8000, revision)
+    program.mode()
+    program.save(0, 10, 128, region(44), measure=True, timed=True)
+    program.wait_idle()
+    staging_phase(program)
     program.end()
     return program
 
@@ -1122,22 +1336,46 @@ def run_ring_overrun():
 RUNS = [run_workload, run_drain, run_restore_sizes, run_lanes, run_backpressure, run_core_reset,
         run_ring_reset, run_ring, run_tag_error, run_limits, run_random, run_write_order]
 BAD_RUNS = [run_ring_overrun]
+# the read-out threshold and the stall with a timed save alone; not one of the bench's runs
+STEPPING_RUNS = [run_staging]
+REVISION_RUNS = (run_workload, run_drain, run_staging)
+
+
+def build(run, revision=BASE_REVISION):
+    program = run(revision) if run in REVISION_RUNS else run()
+    program.revision = revision
+    return program
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--write", metavar="DIRECTORY", help="write the case files of every run")
     parser.add_argument("--check", metavar="DIRECTORY", help="fail if a case file differs from the model")
+    parser.add_argument("--revision", choices=REVISIONS, default=BASE_REVISION,
+                        help="base revision, or the second stepping (eco) with its early read-out")
+    parser.add_argument("--timing", metavar="VGPRS", type=int,
+                        help="print the save timing of one partition for a wave of VGPRS registers")
     options = parser.parse_args()
+    if options.timing:
+        timing = SaveTiming(options.timing, options.revision)
+        print("%s revision, %d VGPRs: first word a+%d, last word a+%d, first beat %d cycles after the trap "
+              "with %d rows staged, %d save reads held by the stall, %d cycles lost to row writes, "
+              "vgpr_save_cycles %d" % (options.revision, options.timing, timing.first_word, timing.last_word,
+                                       timing.first_beat, timing.first_beat_rows, timing.stall_holds,
+                                       timing.lost_cycles, timing.save_cycles))
+        return 0
     command = "python3 model/context_engine_model.py --write tests/cases"
+    if options.revision != BASE_REVISION:
+        command = "python3 model/context_engine_model.py --revision %s --write tests/cases/%s" % (
+            options.revision, options.revision)
     if options.write:
-        for run in RUNS + BAD_RUNS:
-            print(run().write(options.write, command))
+        for run in RUNS + BAD_RUNS + STEPPING_RUNS:
+            print(build(run, options.revision).write(options.write, command))
         return 0
     if options.check:
         stale = []
-        for run in RUNS + BAD_RUNS:
-            program = run()
+        for run in RUNS + BAD_RUNS + STEPPING_RUNS:
+            program = build(run, options.revision)
             program.evaluate()
             path = os.path.join(options.check, program.name + ".hex")
             expected = ["// generated by: %s" % command] + ["%064x" % program.encode(op) for op in program.ops]

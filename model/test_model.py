@@ -89,13 +89,65 @@ class ModelTest(unittest.TestCase):
                              (save.simd, save.wave, save.base, save.vgpr_count))
 
     def test_cases_match_the_model(self):
-        for run in model.RUNS + model.BAD_RUNS:
-            program = run()
+        for revision, directory in ((model.BASE_REVISION, CASES), (model.ECO_REVISION, os.path.join(CASES, "eco"))):
+            for run in model.RUNS + model.BAD_RUNS + model.STEPPING_RUNS:
+                program = model.build(run, revision)
+                program.evaluate()
+                expected = ["%064x" % program.encode(op) for op in program.ops]
+                with open(os.path.join(directory, program.name + ".hex")) as handle:
+                    lines = [line for line in handle.read().splitlines() if not line.startswith("//")]
+                self.assertEqual(lines, expected, "%s %s" % (revision, program.name))
+
+    def test_base_save_timing(self):
+        timing = model.SaveTiming(128)
+        self.assertEqual((timing.first_word, timing.last_word), (73, 1096))
+        self.assertEqual(len(timing.words), 1024)
+        self.assertEqual(timing.stall_holds, 0)
+        self.assertEqual(timing.first_beat_rows, 70)
+        self.assertEqual(timing.save_cycles, 1102)
+
+    def test_eco_save_timing(self):
+        timing = model.SaveTiming(128, model.ECO_REVISION)
+        self.assertEqual((timing.first_word, timing.last_word), (32, 1083))
+        self.assertEqual(len(timing.words), 1024)
+        self.assertEqual((timing.stall_holds, timing.lost_cycles), (15, 35))
+        self.assertEqual(timing.first_beat_rows, 26)
+        self.assertEqual(timing.save_cycles, 1089)
+        self.assertLessEqual(timing.save_cycles, 1120)
+        # never two stalled decisions in a row, and none before 18 rows are decided
+        self.assertTrue(all(later - earlier >= 2 for earlier, later in zip(timing.held, timing.held[1:])))
+        self.assertGreaterEqual(sum(1 for cycle in timing.decisions if cycle < timing.held[0]), 18)
+
+    def test_revisions_agree_up_to_sixteen_rows(self):
+        for vgpr_count in range(1, 5):
+            base = model.SaveTiming(vgpr_count)
+            eco = model.SaveTiming(vgpr_count, model.ECO_REVISION)
+            self.assertEqual((base.words, base.stall_holds), (eco.words, eco.stall_holds), vgpr_count)
+        # a wave of five VGPRs closes its bank on row 20 while the read-out of rows 0 to 15
+        # still waits for the writes, so its first word comes no earlier than in the base
+        for vgpr_count in (5, 16, 64, 256):
+            base = model.SaveTiming(vgpr_count)
+            eco = model.SaveTiming(vgpr_count, model.ECO_REVISION)
+            if vgpr_count > 5:
+                self.assertLess(eco.first_word, base.first_word)
+            self.assertLessEqual(eco.first_word, base.first_word)
+            self.assertLessEqual(eco.last_word, base.last_word)
+
+    def test_staging_expectations(self):
+        expected = {model.BASE_REVISION: [70, 0, 0, 64, 12], model.ECO_REVISION: [26, 0, 16, 0, 12]}
+        for revision, rows in expected.items():
+            program = model.build(model.run_staging, revision)
             program.evaluate()
-            expected = ["%064x" % program.encode(op) for op in program.ops]
-            with open(os.path.join(CASES, program.name + ".hex")) as handle:
-                lines = [line for line in handle.read().splitlines() if not line.startswith("//")]
-            self.assertEqual(lines, expected, program.name)
+            saves = [trap for trap in program.traps if not trap.restore]
+            self.assertEqual([trap.first_rows for trap in saves], rows, revision)
+            self.assertEqual(program.encode(program.ops[0]) >> 40 & 1, int(revision == model.ECO_REVISION))
+
+    def test_base_cases_carry_no_stepping_fields(self):
+        for run in model.RUNS + model.BAD_RUNS:
+            program = model.build(run)
+            program.evaluate()
+            for trap in program.traps:
+                self.assertEqual((trap.timed, trap.first_rows, trap.stall_holds, trap.save_cycles), (False, 0, 0, 0))
 
 
 if __name__ == "__main__":
