@@ -43,6 +43,7 @@ include flow/simd_slice.mk
 include flow/context_engine.mk
 include flow/backend.mk
 include flow/scripts.mk
+include flow/eco.mk
 
 COMMON_TCL := flow/common/load.tcl flow/common/constraints.tcl
 
