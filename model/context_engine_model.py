@@ -681,7 +681,7 @@ class Program:
                      | field(trap.follows or 0, 208, 16) | field(trap.stall_holds, 224, 12)
                      | field(trap.save_cycles, 236, 12))
         elif name == "CONFIG":
-            word |= fields | field(int(self.revision == ECO_REVISION), 40, 1)
+            word |= fields | field(int(self.revision == ECO_REVISION), 64, 1)
         elif name == "RING":
             write, index, data, mask, wait, error_allowed, node, _, overrun = fields
             word |= (field(int(write), 0, 1) | field(int(wait), 1, 1) | field(int(error_allowed), 2, 1)

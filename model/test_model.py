@@ -140,7 +140,7 @@ class ModelTest(unittest.TestCase):
             program.evaluate()
             saves = [trap for trap in program.traps if not trap.restore]
             self.assertEqual([trap.first_rows for trap in saves], rows, revision)
-            self.assertEqual(program.encode(program.ops[0]) >> 40 & 1, int(revision == model.ECO_REVISION))
+            self.assertEqual(program.encode(program.ops[0]) >> 64 & 1, int(revision == model.ECO_REVISION))
 
     def test_base_cases_carry_no_stepping_fields(self):
         for run in model.RUNS + model.BAD_RUNS:
