@@ -154,7 +154,24 @@ complete under a cooperative compute unit therefore reaches such a cycle.
 Left out: rogue issues and the table's error flag (message model), the
 packer's word registers and the SRAM read timing of read-out, 64-row banks,
 data values and the quarter rotation (writes are counted, not stored), other
-waves' writebacks, restore, the ECO's early read-out and resets.
+waves' writebacks, restore and resets.
+
+Second stepping
+---------------
+
+The constant ``EARLY_ROWS`` turns the cycle model into the second stepping.
+With 1 (of three-row banks), the read-out may read the bank being filled once
+one row is written, reads one row at a time into a row register of two words,
+waits in any cycle with a row write to its bank, and drives ``read_lost`` and
+``save_stall`` as the RTL does, with the stall as a fifth term of the decision.
+The checks above apply unchanged, the stall check counting a row register with
+words left, a written row not yet read and a stall as progress, and one more
+invariant holds: ``save_stall`` and ``read_lost`` are never high together, so
+the stall never holds save issue in two cycles running. Two broken variants (a
+read in the cycle of a row write, a read of a reserved row not yet written)
+must fail, and probes show an early read of a filling bank and a decision held
+by the stall alone. The specification of the second stepping gives the rule
+and the save timing.
 
 Results
 -------
@@ -184,8 +201,21 @@ Runs of ``model/murphi/run.sh`` with two threads:
      - fail
      - 300 to 1,930,000
      - under 25 s each
+   * - ``save_pipeline_eco``
+     - pass
+     - 4,165,349
+     - 58 s
+   * - ``probe_eco_writeback_alone``
+     - pass
+     - 4,165,349
+     - 55 s
+   * - two broken variants and two probes of the second stepping
+     - fail
+     - 2,000 to 370,000
+     - under 5 s each
 
-The whole script takes three to four minutes. The state counts of failing
+The whole script takes about four and a half minutes (4 min 32 s with two
+threads, on the run of the second stepping's first commit). The state counts of failing
 runs vary from run to run because the two threads race to the first error,
 and the traces below are one counterexample of each.
 

@@ -113,6 +113,20 @@ check probe_same_tag save_pipeline.m fail \
 check probe_writeback_alone save_pipeline.m pass \
   'probe:phase = SeqIssue & writeback_pipe[1].valid & writeback_pipe[1].vgpr = pointer_vgpr & !table_covers(pointer_vgpr)'
 
+# SECOND STEPPING
+# Banks of three rows, read out once one row is written, so that a read-out
+# meets two row writes in a row and stalls save issue.
+eco='s/^  EARLY_ROWS : 0;/  EARLY_ROWS : 1;/'
+check save_pipeline_eco save_pipeline.m pass "$eco"
+check save_pipeline_eco_read_in_write save_pipeline.m fail "$eco" 's/^  ECO_FAULT : 0;/  ECO_FAULT : 1;/'
+check save_pipeline_eco_unwritten save_pipeline.m fail "$eco" 's/^  ECO_FAULT : 0;/  ECO_FAULT : 2;/'
+check probe_eco_early_read save_pipeline.m fail "$eco" \
+  'probe:row_words = 2 & banks[drain].reserved < ROWS & !banks[drain].last'
+check probe_eco_stall_holds save_pipeline.m fail "$eco" \
+  'probe:phase = SeqIssue & save_stall & !table_covers(pointer_vgpr) & !busy_pipe[1] & banks[fill].reserved < ROWS & !banks[fill].last'
+check probe_eco_writeback_alone save_pipeline.m pass "$eco" \
+  'probe:phase = SeqIssue & writeback_pipe[1].valid & writeback_pipe[1].vgpr = pointer_vgpr & !table_covers(pointer_vgpr)'
+
 if [ $failures -ne 0 ]; then
   echo "MODEL FAIL ($failures)"
   exit 1

@@ -11,6 +11,11 @@ const
   ANNOUNCE_FLOPS : 1;       -- rf_wb and rf_rd_busy pin flop ahead of the decision
 
   LATENCY_LIMIT : 6;        -- return at the top pins to permitted rf_rd_valid
+
+  -- Second stepping: rows written before a filling bank is read out, 0 for the
+  -- base revision, which reads a bank out once it is complete.
+  EARLY_ROWS : 0;
+  ECO_FAULT : 0;            -- 1 reads in the cycle of a row write, 2 reads unwritten rows
   LAST_ROW : VGPRS * BEATS - 1;
 
 type
@@ -74,6 +79,7 @@ type
     last : boolean;         -- holds the wave's last row
     reading : boolean;
     word : word_t;          -- next word of the read-out
+    read_rows : rows_t;     -- second stepping: rows read from the macros
     first_row : row_index_t;   -- model only
   end;
 
@@ -138,6 +144,9 @@ var
   banks : array [bank_t] of bank_rec;
   fill : bank_t;
   drain : bank_t;
+  row_words : 0..2;         -- second stepping: words left in the row register
+  read_lost : boolean;      -- read-out lost the last cycle to a row write
+  save_stall : boolean;
   bus_rows : row_index_t;   -- model only
   emitted_rows : row_index_t;   -- model only
 
@@ -166,6 +175,7 @@ begin
   banks[b].written := 0;
   banks[b].last := false;
   banks[b].reading := false;
+  banks[b].read_rows := 0;
   undefine banks[b].word;
   undefine banks[b].first_row;
 end;
@@ -231,7 +241,7 @@ ruleset busy : boolean; ready : boolean do
   rule "cycle"
     step = PickClock
     & (busy -> trap_sent)
-    & (!ready -> banks[drain].reading)
+    & (!ready -> (banks[drain].reading | row_words > 0))
   ==>
   var
     decide : boolean;
@@ -261,6 +271,13 @@ ruleset busy : boolean; ready : boolean do
     trap : boolean;
     idle_pins : boolean;
     pipes_empty : boolean;
+    written_before : rows_t;
+    complete : boolean;
+    available : boolean;
+    frees : boolean;
+    conflict : boolean;
+    lose : boolean;
+    released : boolean;
   begin
     issue := pin.issue;
     tag := pin.tag;
@@ -294,13 +311,18 @@ ruleset busy : boolean; ready : boolean do
 
     -- SAVE-ISSUE DECISION
     announced := writeback_pipe[ANNOUNCE_FLOPS];
-    room := !banks[fill].reading & banks[fill].reserved < ROWS & !banks[fill].last;
+    if EARLY_ROWS = 0 then
+      room := !banks[fill].reading & banks[fill].reserved < ROWS & !banks[fill].last;
+    else
+      room := banks[fill].reserved < ROWS & !banks[fill].last;
+    end;
     decide := false;
     if phase = SeqIssue then
       decide := !table_covers(pointer_vgpr)
         & !(announced.valid & announced.vgpr = pointer_vgpr)
         & !busy_pipe[ANNOUNCE_FLOPS]
-        & room;
+        & room
+        & !save_stall;
     end;
 
     -- STALL
@@ -315,7 +337,12 @@ ruleset busy : boolean; ready : boolean do
       & (forall s : announce_stage_t do !writeback_pipe[s].valid & !busy_pipe[s] end)
       & (forall s : 1..3 do !read_pipe[s].valid end);
     if idle_pins & pipes_empty & phase != SeqDone then
-      assert decide | banks[drain].reading | bank_complete(drain) "save stalled with nothing outstanding";
+      if EARLY_ROWS = 0 then
+        assert decide | banks[drain].reading | bank_complete(drain) "save stalled with nothing outstanding";
+      else
+        assert decide | save_stall | row_words > 0
+          | banks[drain].read_rows < banks[drain].written "save stalled with nothing outstanding";
+      end;
     end;
 
     -- REGISTER FILE: WRITE PORT
@@ -361,7 +388,9 @@ ruleset busy : boolean; ready : boolean do
       undefine read_pipe[1].bank;
     end;
     if write_row.valid then
-      assert !banks[write_row.bank].reading "row written into a bank in read-out";
+      if EARLY_ROWS = 0 then
+        assert !banks[write_row.bank].reading "row written into a bank in read-out";
+      end;
       assert banks[write_row.bank].written < banks[write_row.bank].reserved "row written without a reservation";
       banks[write_row.bank].written := banks[write_row.bank].written + 1;
     end;
@@ -370,7 +399,46 @@ ruleset busy : boolean; ready : boolean do
     -- One word a cycle while save_ready is high. The bank is released when its
     -- last word has been accepted.
     retire := false;
-    if banks[drain].reading & ready then
+    if EARLY_ROWS > 0 then
+      -- SECOND STEPPING
+      -- Rows are read from the macros one at a time into the row register,
+      -- which gives two words. A read needs a cycle without a row write to its
+      -- bank, and two cycles lost in a row stall save issue for one cycle.
+      conflict := write_row.valid & write_row.bank = drain;
+      if conflict then
+        written_before := banks[drain].written - 1;
+      else
+        written_before := banks[drain].written;
+      end;
+      complete := written_before > 0 & written_before = banks[drain].reserved
+        & (written_before = ROWS | banks[drain].last);
+      available := banks[drain].read_rows < written_before & (complete | written_before >= EARLY_ROWS);
+      if ECO_FAULT = 2 then
+        available := banks[drain].read_rows < banks[drain].reserved & banks[drain].reserved >= EARLY_ROWS;
+      end;
+      frees := row_words = 0 | (row_words = 1 & ready);
+      lose := available & frees & conflict & ECO_FAULT != 1;
+      released := false;
+      if row_words > 0 & ready then
+        row_words := row_words - 1;
+        if row_words = 0 & complete & banks[drain].read_rows = written_before then
+          assert banks[drain].first_row = emitted_rows "staging bank read out of order";
+          emitted_rows := emitted_rows + written_before;
+          retire := banks[drain].last;
+          clear_bank(drain);
+          drain := 1 - drain;
+          released := true;
+        end;
+      end;
+      if !released & available & frees & !lose then
+        assert banks[drain].read_rows < written_before "row read before it was written";
+        assert !conflict "row read in the cycle its bank is written";
+        banks[drain].read_rows := banks[drain].read_rows + 1;
+        row_words := 2;
+      end;
+      save_stall := lose & read_lost;
+      read_lost := lose & !read_lost;
+    elsif banks[drain].reading & ready then
       if banks[drain].word = 2 * banks[drain].written - 1 then
         assert banks[drain].first_row = emitted_rows "staging bank read out of order";
         emitted_rows := emitted_rows + banks[drain].written;
@@ -602,11 +670,19 @@ begin
   end;
   fill := 0;
   drain := 0;
+  row_words := 0;
+  read_lost := false;
+  save_stall := false;
   bus_rows := 0;
   emitted_rows := 0;
 end;
 
 -- PROPERTIES
+-- A stall follows two lost cycles and clears the count, so it never holds
+-- save issue in two cycles running.
+invariant "stall in two cycles running"
+  !(save_stall & read_lost);
+
 invariant "completed save left nothing behind"
   phase = SeqDone ->
     (bus_rows = LAST_ROW + 1
