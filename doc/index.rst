@@ -8,4 +8,5 @@ The context save engine saves a wave's VGPRs, SGPRs, LDS allocation and hardware
 - `Interface <interface.html>`_: every port, its cycle behaviour, the ring registers and the sender rules
 - `Design review <design_review.html>`_: the review findings on the architecture plan and their fixes
 - `Protocol models <models.html>`_: the Murphi models of the save path
+- `Second stepping <eco_revision.html>`_: the ECO revision's early staging read-out, its save stall and save time
 - Integration notes: to come

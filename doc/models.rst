@@ -215,7 +215,7 @@ Runs of ``model/murphi/run.sh`` with two threads:
      - under 5 s each
 
 The whole script takes about four and a half minutes (4 min 32 s with two
-threads, on the run of the second stepping's first commit). The state counts of failing
+threads, with the second stepping in). The state counts of failing
 runs vary from run to run because the two threads race to the first error,
 and the traces below are one counterexample of each.
 

@@ -627,4 +627,4 @@ Flops and the clock tree use LVT. SLVT goes on critical paths, at most 32% of th
 Second stepping
 ===============
 
-The base revision sends a staging bank to read-out only when it is full or holds the wave's last row. The second stepping starts read-out once 16 rows are written, so the first trap buffer write comes after 16 staged rows instead of 64. Because a bank's macros are single port, read-out and fill then share them. A read-out that has lost two cycles to writes stalls save issue for one cycle, which adds one term to the save-issue decision. Both revisions are delivered. The change is applied as an ECO to the partition master and so reaches all four instances, with macros, pins, grid, clock tree and top frozen. It adds at most 150 cells and moves at most 2% of the partition's placed cells, and new flops join existing clock leaves and scan chains. The base layout keeps at least 40 ps of setup slack on the decision path, density below 60% around the sequencer and staging control, spare clock-leaf fanout there, and scan chains that can take a flop near the sequencer.
+The base revision sends a staging bank to read-out only when it is full or holds the wave's last row. The second stepping starts read-out once 16 rows are written, so the first trap buffer write comes after 16 staged rows instead of 64. Because a bank's macros are single port, read-out and fill then share them. A read-out that has lost two cycles to writes stalls save issue for one cycle, which adds one term to the save-issue decision. Both revisions are delivered. The change is applied as an ECO to the partition master and so reaches all four instances, with macros, pins, grid, clock tree and top frozen. It adds at most 150 cells and moves at most 2% of the partition's placed cells, and new flops join existing clock leaves and scan chains. The base layout keeps at least 40 ps of setup slack on the decision path, density below 60% around the sequencer and staging control, spare clock-leaf fanout there, and scan chains that can take a flop near the sequencer. The read-out rule, the stall, the save time and the verification of the second stepping are specified in its own document, Second stepping.

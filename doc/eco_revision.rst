@@ -1,0 +1,399 @@
+===============
+Second stepping
+===============
+
+The second stepping changes one thing in the partition: a staging bank that a
+save is filling goes to read-out once 16 of its rows are written, instead of
+once it is full (64 rows) or holds the wave's last row. The first trap-buffer
+write of a save then follows 16 staged rows. Both revisions are delivered. The
+base revision stays as frozen in ``rtl/``, and the second stepping is the patch
+``eco/stepping_b.patch`` on a copy of it. The change is applied as an ECO to the
+partition master, so all four instances get it, and the top, the macros, the
+pins, the power grid and the clock tree stay as they are.
+
+Restore keeps the base rule. Its rows arrive at half the save rate behind the
+memory latency, where an early read-out would gain little, and leaving it out
+keeps the restore's timing and its credit argument (partition, section Restore
+path) as they were verified.
+
+Read-out of a filling bank
+==========================
+
+Each bank is two single-port ``sram_64x256``. In the base revision the bank
+being written is never the bank being read, so the macros never see a read and
+a write in one cycle. In the second stepping the read-out may work in the bank
+that the save is still writing, and a row write takes the macros for its cycle.
+A row write cannot wait, because it arrives a fixed five cycles after its
+decision with nothing to hold it in between. So the read waits.
+
+The read-out may start a read of row ``read_row`` of the bank being written in
+cycle n when all of these hold:
+
+- the command is a save,
+- the bank is the one the write side is filling and at least 16 of its rows are
+  written (``write_row`` of 16 or more),
+- ``read_row`` is below ``write_row``, so the row has been written,
+- no read is in flight, as in the base revision,
+- no row is written to the bank in cycle n.
+
+A cycle in which all but the last hold is lost to a row write. Once the bank is
+complete (its closing row written) it is read out exactly as in the base
+revision, and the write side has then moved to the other bank. A read of a row
+that is not yet the bank's final row never releases the bank, because the
+final row is known only once the bank is complete.
+
+The stall
+---------
+
+A read-out that has lost two cycles in a row to writes stalls save issue for
+one cycle. The hole that the stall leaves in the decisions reaches the staging
+write port five cycles later, and the read takes that cycle. The count starts
+again after each stall, so a read-out that keeps waiting stalls save issue in
+every other cycle. Two flops hold the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next value
+     - Reset
+   * - ``u_staging.read_lost``
+     - lost this cycle, and ``read_lost`` low
+     - 0
+   * - ``u_staging.save_stall``
+     - lost this cycle, and ``read_lost`` high
+     - 0
+
+``save_stall`` joins the save-issue decision as one more flop term beside
+``fill_ready``:
+
+.. code-block:: text
+
+   save_reserve = issue_enable & fill_ready & !save_stall & !read_busy & !writeback_hit & !save_blocked
+
+It is a flop output with no logic in the decision's cycle, like ``fill_ready``,
+so the decision stays within one cycle and its depth grows only by the one
+input of its final gate.
+
+Because ``read_lost`` is low after every stall, ``save_stall`` is never high in
+two cycles running. A stall also needs two row writes to a bank that already
+holds 16 rows, so it first holds the decision of the save's row 18. At the pins
+this adds one case to the list of the interface specification (section Read) of
+what may hold a save read: the stall of the second stepping, which holds the
+read of a row from 18 on for one cycle and never in two cycles running.
+
+Return to read
+--------------
+
+A return that clears the entry at the save pointer permits the read on the bus
+in cycle t+5 in the base revision. A stall in the decision's cycle moves it to
+t+6, which is the limit of the interface specification (section Return
+notifications, Latency). A second stall cannot follow in the next cycle.
+
+Save time
+=========
+
+Cycle a is the first cycle with the partition's command registers loaded. The
+trap is accepted at the top pins in cycle a-4, the decisions run from a+1, the
+row of a decision in cycle d is written at the end of d+5, and a beat is
+accepted on ``mem_wr`` two cycles after its high word leaves the partition.
+``vgpr_save_cycles`` is therefore the cycle of the last word at the partition's
+pins, counted from a, plus 6. The figures below are for a wave64 with 128 VGPRs
+(512 rows, 1,024 words), one SIMD saving alone and the channel always ready.
+
+Base revision. Bank A's 64 rows are decided in a+1 to a+64, its last row is
+written at the end of a+69, and its first word is at the pins in a+73. From then
+on the stream carries one word a cycle with no bubble, so the last word leaves
+in a+73+1,023 = a+1,096 and ``vgpr_save_cycles`` is 1,102.
+
+Second stepping. Row 15 is written at the end of a+21, so the read-out may start
+in a+22, but rows 16 onward are written in every cycle.
+
+- The read-out loses a+22 and a+23 and stalls the decision of a+24, then loses
+  two more and stalls a+26, then a+28.
+- The holes of these three stalls reach the bank in a+29, a+31 and a+33, and
+  rows 0, 1 and 2 are read there. The first word is at the pins in a+32.
+- The next read, due in a+35, meets a write again, so the pattern repeats every
+  13 cycles: three stalls, three rows read (six words), seven cycles without a
+  word.
+- The fill meanwhile decides ten rows in every 13 cycles. With five groups (15
+  stalls) it reaches bank A's row 63 in a+77, and that row is written at the end
+  of a+82.
+- From then on the read-out of A meets no write. B fills in 64 cycles while the
+  52 rows left in A take 104 cycles to leave, so B is complete before the
+  read-out reaches it, and so is every later bank. The stream runs from a+84
+  with no bubble.
+
+By a+84, 24 words have left in four bursts of six, with four gaps of seven
+cycles. The remaining 1,000 words leave in a+84 to a+1,083, and
+``vgpr_save_cycles`` is 1,083 + 6 = 1,089. The second stepping is 13 cycles
+faster than the base revision, and both are within the goal of 1,120 cycles of
+the specification (section Throughput). The first word comes 41 cycles earlier,
+though its first beat on ``mem_wr`` finds 26 rows staged rather than 16,
+because the first read waits for the first hole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 128 VGPRs alone
+     - base revision
+     - second stepping
+   * - first word at the partition pins
+     - a+73
+     - a+32
+   * - rows staged at the first beat on ``mem_wr``
+     - 70
+     - 26
+   * - save reads held by the stall
+     - 0
+     - 15
+   * - cycles lost by the read-out to row writes
+     - 0
+     - 35
+   * - last word at the partition pins
+     - a+1,096
+     - a+1,083
+   * - ``vgpr_save_cycles``, derived
+     - 1,102
+     - 1,089
+   * - ``vgpr_save_cycles``, measured by the ``workload`` run
+     - 1,102
+     - 1,089
+
+The measured figures are ``bench_vgpr_save_cycles`` of the sign-off function
+runs of each revision (``signoff/simd_slice.toml`` and
+``signoff/simd_slice_eco.toml``). A save of up to 16 rows never meets the new
+rule and takes the same cycles in both revisions. A save of five VGPRs (20 rows)
+closes its bank on row 20 before the first hole arrives and gains nothing. Where
+loads or busy announcements hold the fill long enough for a read-out to catch
+up with a bank being written, stalls come back later in the save, which the
+bench counts in its other runs.
+
+Reference model
+===============
+
+``model/context_engine_model.py`` takes ``--revision base`` (the default) or
+``--revision eco``. The content of every trap is the same in both revisions. The
+revision sets bit 64 of the CONFIG record and the expectations that the bench
+compares:
+
+- ``SaveTiming`` is a cycle model of one partition's save alone, register by
+  register as in the RTL, which gives the figures of the table above
+  (``--timing 128`` prints them).
+- A save marked timed gets the stall holds, the rows staged at its first VGPR
+  beat and its ``vgpr_save_cycles`` from that model. In the second stepping the
+  ``workload`` run's first save is timed.
+- A save that a held load stops at its read-out threshold, or that ends there,
+  gets the exact rows staged at its first VGPR beat.
+
+The base case files in ``tests/cases`` are unchanged. The second stepping's are
+in ``tests/cases/eco``, and its ``drain`` run ends with the staging phase below.
+``staging`` holds a timed save and the staging phase alone, in both revisions,
+and is not one of the bench's runs.
+
+.. code-block:: sh
+
+   python3 model/context_engine_model.py --write tests/cases
+   python3 model/context_engine_model.py --revision eco --write tests/cases/eco
+   python3 model/test_model.py
+
+``test_model.py`` checks that both sets of case files match the model, the
+figures of the table above, that the stall never holds two decisions running
+or one before row 18, that both revisions agree up to 16 rows, and the staging
+expectations of both revisions.
+
+The staging phase saves three waves of 32 VGPRs held by a load at VGPR 3, 4 and
+16 (rows 12, 16 and 64) for 600 cycles, and a wave of three VGPRs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - save
+     - base revision
+     - second stepping
+   * - held at row 12
+     - no beat while held
+     - no beat while held
+   * - held at row 16
+     - no beat while held
+     - first beat with exactly 16 rows staged
+   * - held at row 64
+     - first beat with exactly 64 rows staged
+     - first beat before the hold, with at least 16 rows staged
+   * - 12 rows in all
+     - first beat with exactly 12 rows staged
+     - first beat with exactly 12 rows staged
+
+Murphi model
+============
+
+``model/murphi/save_pipeline.m`` takes the second stepping as its constant
+``EARLY_ROWS`` (0 for the base revision). With ``EARLY_ROWS`` of 1 and banks of
+three rows, the read-out reads one row at a time into a row register that gives
+two words, may read the bank being filled once one row is written, waits in a
+cycle with a row write to its bank, and drives ``read_lost`` and ``save_stall``
+as the RTL does. ``make model`` runs the base model as before and then:
+
+- ``save_pipeline_eco``, which must pass every check of the cycle model and the
+  invariant that ``save_stall`` and ``read_lost`` are never high together,
+- ``save_pipeline_eco_read_in_write`` (a read in the cycle of a row write) and
+  ``save_pipeline_eco_unwritten`` (a read of a reserved row not yet written),
+  which must fail,
+- probes that an early read of a filling bank happens, that the stall alone
+  holds a decision, and that the writeback term still never holds a read that
+  the table does not hold already (this last one must pass).
+
+The ECO model releases a bank after its last word, as the base model does, and
+leaves out the flight cycle between a macro read and the row register.
+
+Testbench
+=========
+
+The bench changes are part of the patch, so that they apply to a copy of
+``tb/`` next to the changed RTL. The patched bench reads the revision from the
+CONFIG record and runs the base revision too.
+
+- ``tb_staging_monitor`` (new) counts, for every save, the rows staged at its
+  first VGPR beat on ``mem_wr``: the reads on the bus at least five cycles
+  before. It fails when they are fewer than the revision's threshold (16 or 64
+  rows, or the whole save if smaller), or differ from the model's count where the
+  model gives one. For a timed save it compares the stall holds and
+  ``vgpr_save_cycles`` with the model.
+- A8 in ``tb_rf_model`` lets the stall hold a due read of row 18 or later in
+  the second stepping, never in two cycles running, and counts each such hold.
+- ``drain`` fails in the second stepping unless two first beats were checked
+  exactly, and ``workload`` unless some read was held by the stall.
+- A3, the limit of six cycles from a return to the permitted read, is kept as it
+  is. It applies 242 times in the second stepping's ``drain``, with a worst of
+  six cycles (five in the base revision).
+
+Each check was seen to fail: the second stepping's cases on the base RTL fail on
+the rows staged, the stall holds and ``vgpr_save_cycles`` of the timed save
+(70 rows against 26, 0 holds against 15, 1,102 cycles against 1,089), and the
+base cases on the changed RTL fail on A8 (a save read held with nothing
+announced) and on a first beat with 26 rows staged, before the 64 that start
+read-out.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base revision
+     - second stepping
+   * - ``workload``
+     - passes, ``vgpr_save_cycles`` 1,102
+     - passes, ``vgpr_save_cycles`` 1,089, 91 reads held by the stall (15 in the timed save)
+   * - ``drain``
+     - passes
+     - passes, 151 reads held by the stall, held saves exact at 16 and 12 rows
+   * - ``staging``
+     - passes, exact at 64 and 12 rows, timed save 70 rows, 0 holds, 1,102 cycles
+     - passes, exact at 16 and 12 rows, timed save 26 rows, 15 holds, 1,089 cycles
+   * - the other ten runs
+     - pass
+     - pass, 3 to 265 reads held by the stall in each
+
+The runs of the base revision here are the patched bench on the frozen RTL with
+the base cases, ``make eco-bench-base``.
+
+Sign-off
+--------
+
+Each revision has its own configuration, with the same locked limits. The
+second stepping's read the patched copy through ``designs/simd_slice_eco.json``
+and ``designs/context_engine_eco.json``, which name the RTL and bench files
+under ``build/eco`` and the cases in ``tests/cases/eco``, and ``make eco-rtl``
+makes that copy. Their layout files are in ``build/simd_slice_eco`` and
+``build/context_engine_eco``, which the layout ECO will fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - [frozen] start and kept
+     - own targets
+   * - ``signoff/simd_slice_eco.toml``
+     - the base partition's ``final.odb``; ports, pins, pin order and outline
+     - at most 150 cells added, ``cells_moved`` at most 2% of ``placed_cells``
+   * - ``signoff/context_engine_eco.toml``
+     - the base top's ``final.odb``; ports, netlist, clock tree, placement, pins, pin order and outline
+     - no cell added or moved
+
+The partition's clock tree is not a kept item, because its sinks change when
+the new flops join existing leaves. Its buffers, macros and grid are left alone
+by the layout ECO, and its moved cells are held by the goal.
+
+Results of ``signoff run ... --only lock,design,bench,coverage,mutants -j 3``
+on the second stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``simd_slice_eco``
+     - ``context_engine_eco``
+   * - lock
+     - passes on a copy of this checkout where the locked limits can be compared, not applicable in the checkout of the other runs
+     - the same
+   * - design
+     - passes
+     - passes
+   * - bench
+     - passes (twelve runs), ``bench_vgpr_save_cycles`` 1,089
+     - passes (twelve runs), ``bench_vgpr_save_cycles`` 1,089
+   * - coverage
+     - lines 100%, branches 100%
+     - lines 99.5%, branches 99.5%
+   * - mutants
+     - 30 of 30, 20 of 20
+     - 29 of 30, 16 of 20
+
+The partition's draw holds one mutant of the new logic (the early read term
+inverted), which the bench catches. The five survivors at the top are among
+the six of the base revision that no legal traffic can show (verification,
+section Mutants): bit 1 of an entry's count in partition 1, the LDS staging's
+``write_now`` and ``word_ready``, the distributor's ``beat_done`` and the
+restore skid's ``in_ready`` of slice port 0.
+
+``make eco-signoff-function`` runs both, and ``make eco-bench-base`` runs the
+patched bench on the frozen RTL: all twelve runs and ``staging`` pass there,
+with ``bench_vgpr_save_cycles`` of 1,102.
+
+Layout ECO
+==========
+
+The layout ECO is a script on the routed partition database, written later.
+It will need the following, by the names of the synthesized netlist, where
+every flop is named after its register.
+
+- New flops, both with synchronous reset from ``core_rst_n``:
+  ``u_staging.read_lost_reg`` and ``u_staging.save_stall_reg``. They belong
+  between the sequencer and the staging control in the 60 um between the macro
+  pairs, on an existing ``core_clk`` leaf there and on a scan chain that passes
+  the sequencer.
+- The save-issue decision ``save_reserve`` gains the input
+  ``u_staging.save_stall`` at its final gate. Its loads (about 100: the
+  ``rf_rd_valid`` flop, the save pointer, the reservation state,
+  ``fill_ready`` and the 64 match flops) are unchanged.
+- The read start of the staging read-out, which enables the four macros
+  (``u_staging.g_bank[*].g_half[*].u_sram.u_macro/ce_in``) and loads
+  ``u_staging.flight_reg``, ``flight_bank_reg``, ``flight_final_reg`` and
+  ``flight_last_reg``, gains the early term: ``write_bank_reg`` equal to
+  ``read_bank_reg``, ``write_row_reg[5:4]`` not zero, ``read_row_reg[5:0]``
+  below ``write_row_reg[5:0]`` (a 6-bit compare), ``u_sequencer.restore_mode_reg``
+  low, and ``write_valid_reg`` low. The lost-cycle term is the same compare with
+  ``write_valid_reg`` high and ``flight_reg`` low.
+- The D inputs of ``u_staging.flight_final_reg`` and ``flight_last_reg`` gain
+  an AND with ``u_staging.bank_readable[0]_reg`` or ``[1]_reg``, selected by the
+  read bank.
+- Nothing else changes: no port, no macro pin, no clock gate.
+
+The new logic alone, mapped by Yosys and ABC on the RVT SS library without the
+barred cells, comes to 33 cells with the two flops, where the base revision's
+cones of the same outputs take 6 (est.), so the layout ECO should add about
+30 cells against its budget of 150. Resynthesis of the whole changed partition
+(``make eco-slice-synth``) gives 23,238 cells against 22,767, because ABC
+restructures the netlist, and is not a measure of the ECO.

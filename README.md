@@ -228,6 +228,18 @@ Each partition's `done_wave` output is unread at the top by
 specification (trap control keeps the wave in its record), so it is no
 candidate; flat timing names those pins as unread.
 
+## Second stepping
+
+The second stepping (document Second stepping) reads a staging bank out once 16
+rows are written and stalls save issue for a cycle after a read-out has lost
+two cycles to row writes. It is the patch `eco/stepping_b.patch` on copies of
+`rtl/` and `tb/`, which `make eco-rtl` applies under `build/eco`, and has its
+own sign-off configurations (`signoff/simd_slice_eco.toml`,
+`signoff/context_engine_eco.toml`). Its `workload` run measures
+`vgpr_save_cycles` of 1,089 against the base revision's 1,102, and lock,
+design, bench, coverage and mutants pass at both levels. The layout ECO on the
+routed partition is still to be written.
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
@@ -241,7 +253,9 @@ it (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the partition's flow through placement with its floorplan and scan checks, the four-state reset check and the size check |
-| `make model` | the Murphi models of the notification order and the save-issue pipeline (outside CI, about four minutes) |
+| `make model` | the Murphi models of the notification order and the save-issue pipeline, in both revisions (outside CI, about four and a half minutes) |
+| `make eco-rtl`, `make eco-signoff-function`, `make eco-bench-base` | the second stepping's copy of `rtl/` and `tb/` with its patch, its sign-off function checks at both levels, and its bench on the frozen RTL |
+| `make eco-edit`, `eco/make_patch.sh` | an editable copy with the patch applied, and the patch written again from it |
 | `make slice`, `make top` | the flow of each level through placement, one checkpoint a stage, under `build/` |
 | `make slice-cts slice-route slice-eco slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), the ECO stage on the extracted routing with fill, GDS, final reports and its views for the top |
 | `make top-cts top-groute top-route top-eco top-gds top-final` | the same for the top, on the routed partition's views, with its global route (repairs, global routing and the gate for detailed routing) a stage of its own |
