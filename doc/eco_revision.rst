@@ -358,6 +358,12 @@ section Mutants): bit 1 of an entry's count in partition 1, the LDS staging's
 ``write_now`` and ``word_ready``, the distributor's ``beat_done`` and the
 restore skid's ``in_ready`` of slice port 0.
 
+A second draw of the partition's mutants (``--seed 7``) catches 23 of 30 and
+20 of 20 in both revisions, with the same seven survivors in the return
+table's match precompute, the unpacker's ``restore_reserve`` and the register
+file adapter's writeback wave. None is in the changed logic, and they stand as
+gaps of the base bench, not of the second stepping.
+
 ``make eco-signoff-function`` runs both, and ``make eco-bench-base`` runs the
 patched bench on the frozen RTL: all twelve runs and ``staging`` pass there,
 with ``bench_vgpr_save_cycles`` of 1,102.
