@@ -22,7 +22,7 @@ eco-edit:
 	rm -rf $(ECO_BUILD)/edit
 	mkdir -p $(ECO_BUILD)/edit
 	cp -r rtl tb $(ECO_BUILD)/edit/
-	cd $(ECO_BUILD)/edit && patch -p1 < $(CURDIR)/$(ECO_PATCH)
+	cd $(ECO_BUILD)/edit && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
 
 eco-patch:
 	eco/make_patch.sh
