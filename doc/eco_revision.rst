@@ -294,7 +294,7 @@ Results
      - passes, exact at 16 and 12 rows, timed save 26 rows, 15 holds, 1,089 cycles
    * - the other ten runs
      - pass
-     - pass, 3 to 265 reads held by the stall in each
+     - pass, 3 to 1,033 reads held by the stall in each
 
 The runs of the base revision here are the patched bench on the frozen RTL with
 the base cases, ``make eco-bench-base``.

@@ -356,7 +356,9 @@ The first two run for hours (README, Commands). On the base revision's databases
 Second stepping
 ---------------
 
-This section is a placeholder until the ECO's build is written. The second stepping starts a staging bank's read-out once 16 rows are written, and a read-out that has lost two cycles to writes stalls save issue for one cycle (specification, Second stepping). It is an ECO on the partition master, so it reaches all four instances, and the top stays frozen.
+This section is a placeholder until the ECO's layout build is written. The second stepping starts a staging bank's read-out once 16 rows are written, and a read-out that has lost two cycles to writes stalls save issue for one cycle (specification, Second stepping). It is an ECO on the partition master, so it reaches all four instances, and the top stays frozen.
+
+Its RTL and bench exist as ``eco/stepping_b.patch``, which ``make eco-rtl`` applies to copies of ``rtl/`` and ``tb/`` under ``build/eco``, and its sign-off configurations are ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml``, whose layout files are in ``build/simd_slice_eco`` and ``build/context_engine_eco``. Lock, design, bench, coverage and mutants pass at both levels, with ``vgpr_save_cycles`` of 1,089 (``make eco-signoff-function``). Its ports, macros and pins are those of the base revision.
 
 Its views are to be built by
 
