@@ -77,3 +77,8 @@ context_engine_cts_12,context_engine,"tree stage as cts_11 with BUFx24 trunk dri
 context_engine_cts_13,context_engine,"tree only: the 11 deep clock gates fed from the trunk's upper levels (mean 706.4 ps; stopped before repair)",not run,not run,not run,not run,not run,not measured
 context_engine_cts_14,context_engine,"tree stage with the 11 deep clock gates on a branch of their own from the root and the trunk rule (mean 638.1 ps, spread at FF 78.7 ps, 8,590 hold buffers; not routed)",-10.4,-17.4,-26.0,not run,not run,11085
 context_engine_cts_15,context_engine,"tree only: cts_14 without the head buffer (mean 651.4 ps; stopped before repair)",not run,not run,not run,not run,not run,not measured
+simd_slice_cts_7,simd_slice,"tree stage of the committed script again on the placement of route_6 (insertion 253.7 ps by the clock boundary check; not routed)",49.4,0.0,4.3,not run,not run,3758
+simd_slice_cts_8,simd_slice,"tree stage trial: clock gates as ICGx8DC driving their trees, roots moved under the pin before the balance (234.1 ps; not routed)",42.7,0.0,4.2,not run,not run,3758
+simd_slice_cts_9,simd_slice,"tree stage trial: as cts_8 with the roots moved after the balance (212.2 ps; not routed)",41.5,0.0,2.7,not run,not run,3762
+simd_slice_cts_10,simd_slice,"tree stage trial: as cts_9 with ICGx5 (219.1 ps; not routed)",54.0,0.0,2.7,not run,not run,3739
+simd_slice_cts_11,simd_slice,"tree stage trial: cts_10 written into the stage script (219.1 ps; not routed; not in the flow)",54.0,0.0,2.7,not run,not run,3739
