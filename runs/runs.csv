@@ -82,3 +82,5 @@ simd_slice_cts_8,simd_slice,"tree stage trial: clock gates as ICGx8DC driving th
 simd_slice_cts_9,simd_slice,"tree stage trial: as cts_8 with the roots moved after the balance (212.2 ps; not routed)",41.5,0.0,2.7,not run,not run,3762
 simd_slice_cts_10,simd_slice,"tree stage trial: as cts_9 with ICGx5 (219.1 ps; not routed)",54.0,0.0,2.7,not run,not run,3739
 simd_slice_cts_11,simd_slice,"tree stage trial: cts_10 written into the stage script (219.1 ps; not routed; not in the flow)",54.0,0.0,2.7,not run,not run,3739
+context_engine_eco_12,context_engine,"ECO stage on route_13 again with the port register pad's supplies tied before its dont-touch (the stage's closing figures; otherwise as eco_11)",-37.8,-7929.9,-0.9,0,0,11708
+context_engine_final_6,context_engine,GDS and final reports of eco_12 (port registers 25.1 ps at SS; 16 clock pins over 60 ps at TT),-37.8,-11592.2,-0.9,0,0,11708
