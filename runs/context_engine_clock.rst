@@ -162,6 +162,25 @@ loads and 93 ps of tree, so about 600 ps at SS, unless:
   routed trunk would be faster than the tree stage assumes. A run through
   global routing is needed to see it, and it was not made.
 
+Wide leaves
+-----------
+
+The 16 clock pins over 60 ps at TT in context_engine_final_6 sit at the far
+ends of leaf nets that the builder spread far beyond its 12 um cluster
+diameter: 161 leaf nets of the tree stage spread over 30 um, up to 145 um
+(clknet_leaf_10_u_restore_distributor.spare_clk, ten registers from x =
+328 to 474 um on one BUFx10). The tree stage now cuts a leaf spread over
+40 um into groups within 30 um, each with a copy of the leaf's driver fed
+from the driver's input, ahead of the port register moves. On the
+placement of cts_10 it made 175 copies, and the port register moves then
+brought the port registers within 28.8 ps at SS and 28.2 ps at FF
+(context_engine_cts_16, tree only when this was written). A first try
+that cut every leaf over 30 um into groups within 20 um after the port
+moves made 357 copies and left the port registers 41.0 ps off at SS. The
+change is in the flow's tree stage, and context_engine_final_6 was built
+before it, so the clock pin slew at TT is not yet measured on a routed
+top with it.
+
 Not run
 -------
 

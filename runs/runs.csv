@@ -84,3 +84,5 @@ simd_slice_cts_10,simd_slice,"tree stage trial: as cts_9 with ICGx5 (219.1 ps; n
 simd_slice_cts_11,simd_slice,"tree stage trial: cts_10 written into the stage script (219.1 ps; not routed; not in the flow)",54.0,0.0,2.7,not run,not run,3739
 context_engine_eco_12,context_engine,"ECO stage on route_13 again with the port register pad's supplies tied before its dont-touch (the stage's closing figures; otherwise as eco_11)",-37.8,-7929.9,-0.9,0,0,11708
 context_engine_final_6,context_engine,GDS and final reports of eco_12 (port registers 25.1 ps at SS; 16 clock pins over 60 ps at TT),-37.8,-11592.2,-0.9,0,0,11708
+simd_slice_route_7,simd_slice,"trial: the cts_11 tree (clock gates as ICGx5, roots under the pin) routed, through the ECO stage, GDS and final reports (insertion 216.4 ps by the clock boundary check, port registers -9.0 to +22.3 ps, hold at FF +2.2 ps, 5,087 hold buffers; signoff not run; not in the flow)",34.1,0.0,2.2,0,0,3876
+context_engine_cts_16,context_engine,"tree stage with leaves spread over 40 um cut into groups within 30 um, each with a copy of the leaf driver, before the port register moves (175 copies; port registers within 28.8 ps at SS and 28.2 ps at FF at the tree; repair figures not read before this record)",not run,not run,not run,not run,not run,not measured

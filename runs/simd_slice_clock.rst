@@ -155,3 +155,28 @@ run. ``signoff`` equivalence was not run, since only the gates' drive
 strength changed (ICGx5 has the same clock gating function as the ICGx2
 that the RTL instantiates). The hold WNS at FF stays below the 6 ps that
 hold repair aims for, as it did before (2.7 ps against 4.3 ps).
+
+Routed trial
+------------
+
+The cts_11 tree was then routed and taken through the ECO stage, GDS and
+the final reports in a build folder of its own (simd_slice_route_7), with
+six threads. By the clock boundary check the insertion is 216.4 ps against
+243.6 ps for simd_slice_route_6, with the port registers -9.0 to +22.3 ps
+from their mean.
+
+==============================  ==================  ==================
+final report, func              simd_slice_route_6  simd_slice_route_7
+==============================  ==================  ==================
+insertion, check, ps            243.6               216.4
+setup WNS at SS, ps             40.4                34.1
+hold WNS at SS, ps              21.1                24.6
+hold WNS at FF, ps              8.0                 2.2
+hold buffers                    4,916               5,087
+cells                           30,701              30,869
+==============================  ==================  ==================
+
+Hold at FF ends 2.2 ps above zero, under the 6 ps that the partition keeps
+for flat timing at the top, and `signoff` was not run on the trial, so its
+equivalence with the ICGx5 was not checked either.
+

@@ -690,6 +690,32 @@ proc mean_of {leaves} {
   return [expr {$sum / $count}]
 }
 
+# WIDE LEAVES
+# The builder left 161 leaf nets whose registers spread over 30 um, up to
+# 145 um on the restore distributor's spare leaves, and the registers at
+# their far ends saw 60 to 74 ps of slew at TT once routed against 60 ps
+# (context_engine_final_6). A leaf spread over 40 um is cut into groups
+# within 30 um, and each group past the first gets a copy of the leaf's
+# driver at its centroid, fed from the driver's own input, so that the
+# depth stays the same. The port registers are moved after this.
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![pure_leaf $net]} continue
+  set registers [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $registers] < 2 || [tcl::mathop::+ {*}[extent $registers]] <= 40000} continue
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  foreach group [lrange [groups $registers 10 30000] 1 end] {
+    set output [add_net clknet_leafcopy_[incr leaf_copies]]
+    add_buffer clkbuf_leafcopy_$leaf_copies [[$driver getMaster] getName] [centroid $group] $input $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+puts "wide leaves: $leaf_copies driver copies"
+
 # PORT REGISTERS
 # The port budgets need the port registers within 30 ps of the register
 # mean. A port register more than 20 ps off moves, as above, to the nearest
@@ -769,6 +795,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   puts [format "port round %d: %d port registers moved, port offset %.1f ps to %.1f" $round [llength $moves] $offset $after]
 }
+
 
 global_connect
 detailed_placement
