@@ -78,7 +78,10 @@ Open, each in `signoff/pending` with its figure and cause:
   attempts at the tree stage did not shorten it
   (runs/context_engine_clock.rst, document Specification, Top clock
   distribution).
-- 16 of the top's 12,870 register clock pins over 60 ps slew at TT.
+- 16 of the top's 12,870 register clock pins over 60 ps slew at TT, at the
+  far ends of leaves that the tree builder spread up to 145 um; the tree
+  stage now cuts such leaves (runs/context_engine_clock.rst, Wide leaves),
+  and the top has not yet been routed again with it.
 - The partition's insertion, 243.6 ps against 150 ps; three attempts at
   the tree stage reached 219.1 ps (runs/simd_slice_clock.rst).
 - The second stepping's layout ECO and its sign-off at both levels, and
