@@ -21,7 +21,13 @@ status as it stood after each earlier pass).
 **The design is not signed off.** The partition gives SIGNOFF PASS
 (simd_slice_route_6). The top does not: setup and hold at the input ports
 and a few long register paths, and the clock pin slew at TT, are open
-(context_engine_final_6, `signoff/pending`). Release 1.0 is not declared.
+(context_engine_final_6, `signoff/pending`). `signoff run` whole on
+context_engine_final_6 with `--record` (both modes, every corner, eight
+jobs) gave SIGNOFF OPEN: 27 checks passed, among them drc, lvs, routing,
+grid, ir, power, electrical, macros, crossings, levels and goals, and slack
+(setup -37.8 ps at SS on 1,230 endpoints, hold -0.9 ps at FF on 4) and
+clocks (16 clock pins up to 73.5 ps at TT) are open. Release 1.0 is not
+declared.
 
 ## Targets and measured results
 
