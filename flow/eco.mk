@@ -49,3 +49,62 @@ eco-slice-synth: $(ECO_BUILD)/applied $(SS_LIBS)
 	@printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > $(ECO_SLICE_BUILD)/abc.constr
 	@env $(SLICE_ENV) BUILD=$(ECO_SLICE_BUILD) RTL_FILES="$(ECO_SLICE_RTL)" $(SYNTH_ENV) OUTPUT=$(ECO_SLICE_BUILD)/synth.v \
 	  ABC_CONSTR=$(ECO_SLICE_BUILD)/abc.constr $(STAGE) $(ECO_SLICE_BUILD) synth flow/synth.tcl $(ECO_SLICE_RTL) -- $(YOSYS) flow/synth.tcl
+
+# LAYOUT OF THE SECOND STEPPING
+# A stage on the routed, signed-off partition in STEPPING_B_BASE (its
+# final.odb and the final report's final.spef), written to a folder of its
+# own. Unlike the ECO stage of the flow (slice-eco), which repairs timing
+# before fill, it changes the function: new cells only, every other cell
+# locked and only the changed nets routed again.
+STEPPING_B_BASE ?= $(SLICE_BUILD)
+STEPPING_B_BUILD ?= build/simd_slice_stepping_b
+STEPPING_B_ENV = $(SLICE_ENV) $(BACKEND_ENV) $(ECO_ENV) BUILD=$(STEPPING_B_BUILD) STEPPING_B_BASE=$(STEPPING_B_BASE)
+
+.PHONY: slice-stepping-b slice-stepping-b-size slice-stepping-b-gds slice-stepping-b-final slice-stepping-b-views
+.PHONY: slice-stepping-b-signoff slice-stepping-b-scan
+
+slice-stepping-b: $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+	@env $(STEPPING_B_ENV) $(STAGE) $(STEPPING_B_BUILD) stepping_b $(STEPPING_B_BASE)/final.odb $(STEPPING_B_BASE)/final.spef \
+	  flow/common/constraints.tcl flow/common/layer_adjust.tcl $(SLICE_SDC) flow/simd_slice/stepping_b_patch.tcl flow/simd_slice/stepping_b.tcl \
+	  -- $(OPENROAD) flow/simd_slice/stepping_b.tcl
+	@cat $(STEPPING_B_BUILD)/reports/stepping_b_summary.txt
+
+# Cells added and moved against the base, and the parts that stay frozen
+slice-stepping-b-size: slice-stepping-b
+	python3 scripts/eco_size.py --base $(STEPPING_B_BASE)/final.def --eco $(STEPPING_B_BUILD)/final.def
+	python3 scripts/eco_size.py --base $(STEPPING_B_BASE)/final.def --eco $(STEPPING_B_BUILD)/final.def --self-test
+
+slice-stepping-b-gds: slice-stepping-b
+	@env $(SLICE_ENV) $(STAGE) $(STEPPING_B_BUILD) gds $(STEPPING_B_BUILD)/final.def flow/common/gds.py \
+	  -- $(PYTHON) flow/common/gds.py --def $(STEPPING_B_BUILD)/final.def --top simd_slice --out $(STEPPING_B_BUILD)/final.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(SLICE_MACRO_LEFS) --gds $(KIT_GDS)
+
+slice-stepping-b-final: slice-stepping-b-gds
+	@for mode in func shift; do \
+	  env $(SLICE_ENV) $(BACKEND_ENV) BUILD=$(STEPPING_B_BUILD) MODE=$$mode SDC_FILE=constraints/simd_slice.$$mode.sdc \
+	    $(STAGE) $(STEPPING_B_BUILD) final_$$mode $(STEPPING_B_BUILD)/final.odb $(BACKEND_TCL) constraints/simd_slice.$$mode.sdc \
+	    flow/common/final_report.tcl -- $(OPENROAD) flow/common/final_report.tcl || exit 1; \
+	  cat $(STEPPING_B_BUILD)/reports/final_$${mode}_summary.txt; \
+	done
+
+slice-stepping-b-views: slice-stepping-b-final
+	@env $(SLICE_ENV) $(PLACE_ENV) BUILD=$(STEPPING_B_BUILD) MODEL_STAGE=final MODEL_DIR=views $(STAGE) $(STEPPING_B_BUILD) views_lef \
+	  $(STEPPING_B_BUILD)/final.odb flow/common/abstract.tcl -- $(OPENROAD) flow/common/abstract.tcl
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SS_LIBS)";; TT) libs="$(TT_LIBS)";; FF) libs="$(FF_LIBS)";; esac; \
+	  env $(SLICE_ENV) BUILD=$(STEPPING_B_BUILD) LIB_FILES="$$libs" CORNER=$$corner MODEL_STAGE=final MODEL_DIR=views $(STAGE) $(STEPPING_B_BUILD) views_$$corner \
+	    $(STEPPING_B_BUILD)/final.odb $(STEPPING_B_BUILD)/final.spef $(COMMON_TCL) $(SLICE_SDC) flow/common/timing_model.tcl flow/common/liberty_buses.py \
+	    -- $(OPENROAD) flow/common/timing_model.tcl || exit 1; \
+	done
+	@for corner in SS FF; do \
+	  case $$corner in SS) libs="$(SS_LIBS)";; FF) libs="$(FF_LIBS)";; esac; \
+	  env $(SLICE_ENV) BUILD=$(STEPPING_B_BUILD) LIB_FILES="$$libs" CORNER=$$corner $(STAGE) $(STEPPING_B_BUILD) insertion_$$corner \
+	    $(STEPPING_B_BUILD)/final.odb $(STEPPING_B_BUILD)/final.spef flow/common/load.tcl $(SLICE_SDC) flow/common/insertion.tcl \
+	    -- $(OPENROAD) flow/common/insertion.tcl || exit 1; \
+	done
+
+slice-stepping-b-signoff: slice-stepping-b-final eco-slice-synth
+	signoff run signoff/simd_slice_eco.toml -D build=$(STEPPING_B_BUILD) -j $(THREADS) --out build/signoff/simd_slice_eco
+
+slice-stepping-b-scan:
+	python3 scripts/scan_shift.py --odb $(STEPPING_B_BUILD)/final.odb --build $(CHECK_BUILD)/scan_shift/simd_slice_stepping_b

@@ -3,13 +3,15 @@ name = "simd_slice-eco"
 design = "designs/simd_slice_eco.json"
 
 # The second stepping's layout is the base partition's routed database with the
-# ECO applied, built in a folder of its own; the base database is its start.
+# ECO applied (make slice-stepping-b), built in a folder of its own; the base
+# database is its start, and make eco-slice-synth gives the netlist it is held to.
 [vars]
-build = "build/simd_slice_eco"
+build = "build/simd_slice_stepping_b"
 base_build = "build/simd_slice"
+synth_build = "build/simd_slice_eco"
 
 [files]
-synth = "$build/synth.v"
+synth = "$synth_build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
