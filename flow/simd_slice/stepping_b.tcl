@@ -225,8 +225,8 @@ proc route_detail {} {
   global block drc_report reports pin_access_nets
   for {set attempt 0} {$attempt < 5} {incr attempt} {
     file delete $drc_report
-    set failed [catch {tee -file $reports/stepping_b_droute.log \
-      {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]
+    set route [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    set failed [catch {tee -file $reports/stepping_b_droute.log $route} message]
     if {!$failed} return
     if {![string match *DRT-1231* $message]} { error $message }
     set pins {}
@@ -251,12 +251,10 @@ proc route_detail {} {
 }
 route_detail
 
-set violations 0
-if {[file exists $drc_report]} {
-  set stream [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-}
+if {![file exists $drc_report]} { error "detailed routing wrote no $drc_report" }
+set stream [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
 set antennas [check_antennas -report_file $reports/stepping_b_antennas.rpt]
 if {$violations > 0 || $antennas > 0} {
   write_db $build/stepping_b_drc.odb
