@@ -77,3 +77,7 @@ context_engine_cts_12,context_engine,"tree stage as cts_11 with BUFx24 trunk dri
 context_engine_cts_13,context_engine,"tree only: the 11 deep clock gates fed from the trunk's upper levels (mean 706.4 ps; stopped before repair)",not run,not run,not run,not run,not run,not measured
 context_engine_cts_14,context_engine,"tree stage with the 11 deep clock gates on a branch of their own from the root and the trunk rule (mean 638.1 ps, spread at FF 78.7 ps, 8,590 hold buffers; not routed)",-10.4,-17.4,-26.0,not run,not run,11085
 context_engine_cts_15,context_engine,"tree only: cts_14 without the head buffer (mean 651.4 ps; stopped before repair)",not run,not run,not run,not run,not run,not measured
+simd_slice_stepping_b_1,simd_slice,second stepping's layout ECO: detailed route clean then fill failed (DPL-0033),not run,not run,not run,0,0,not run
+simd_slice_stepping_b_2,simd_slice,second stepping's layout ECO to its own extraction (macro enables ORed at the pins),38.4,0.0,5.4,0,0,not run
+simd_slice_stepping_b_3,simd_slice,second stepping's layout ECO with GDS; sign-off run (SIGNOFF FAIL: record; PASS with --record),38.7,0.0,8.1,0,0,3870
+simd_slice_stepping_b_4,simd_slice,second stepping's layout ECO rebuilt with its DRC report named; GDS and sign-off run (SIGNOFF PASS),38.7,0.0,8.1,0,0,3870
