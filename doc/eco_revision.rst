@@ -306,8 +306,10 @@ Each revision has its own configuration, with the same locked limits. The
 second stepping's read the patched copy through ``designs/simd_slice_eco.json``
 and ``designs/context_engine_eco.json``, which name the RTL and bench files
 under ``build/eco`` and the cases in ``tests/cases/eco``, and ``make eco-rtl``
-makes that copy. Their layout files are in ``build/simd_slice_eco`` and
-``build/context_engine_eco``, which the layout ECO will fill.
+makes that copy. The partition's configuration holds the layout in
+``build/simd_slice_stepping_b`` (``make slice-stepping-b``) to the netlist of
+``make eco-slice-synth`` in ``build/simd_slice_eco``. The top's layout files
+are to be in ``build/context_engine_eco``.
 
 .. list-table::
    :header-rows: 1
@@ -371,35 +373,68 @@ with ``bench_vgpr_save_cycles`` of 1,102.
 Layout ECO
 ==========
 
-The layout ECO is a script on the routed partition database, written later.
-It will need the following, by the names of the synthesized netlist, where
-every flop is named after its register.
+The layout ECO is a stage of its own, ``make slice-stepping-b``
+(``flow/simd_slice/stepping_b.tcl`` with the logic in
+``flow/simd_slice/stepping_b_patch.tcl``). It reads the routed, signed-off
+partition from the folder ``STEPPING_B_BASE`` (``build/simd_slice`` by
+default, its ``final.odb`` and the final report's ``final.spef``) and writes
+``build/simd_slice_stepping_b``, so it can be run again on a later release of
+the partition. It is not the flow's ECO stage (``make slice-eco``), which
+repairs timing on the extracted routing before fill and leaves the function as
+it is.
 
-- New flops, both with synchronous reset from ``core_rst_n``:
-  ``u_staging.read_lost_reg`` and ``u_staging.save_stall_reg``. They belong
-  between the sequencer and the staging control in the 60 um between the macro
-  pairs, on an existing ``core_clk`` leaf there and on a scan chain that passes
-  the sequencer.
-- The save-issue decision ``save_reserve`` gains the input
-  ``u_staging.save_stall`` at its final gate. Its loads (about 100: the
-  ``rf_rd_valid`` flop, the save pointer, the reservation state,
-  ``fill_ready`` and the 64 match flops) are unchanged.
-- The read start of the staging read-out, which enables the four macros
-  (``u_staging.g_bank[*].g_half[*].u_sram.u_macro/ce_in``) and loads
-  ``u_staging.flight_reg``, ``flight_bank_reg``, ``flight_final_reg`` and
-  ``flight_last_reg``, gains the early term: ``write_bank_reg`` equal to
-  ``read_bank_reg``, ``write_row_reg[5:4]`` not zero, ``read_row_reg[5:0]``
-  below ``write_row_reg[5:0]`` (a 6-bit compare), ``u_sequencer.restore_mode_reg``
-  low, and ``write_valid_reg`` low. The lost-cycle term is the same compare with
-  ``write_valid_reg`` high and ``flight_reg`` low.
-- The D inputs of ``u_staging.flight_final_reg`` and ``flight_last_reg`` gain
-  an AND with ``u_staging.bank_readable[0]_reg`` or ``[1]_reg``, selected by the
-  read bank.
-- Nothing else changes: no port, no macro pin, no clock gate.
+Every term is taken from a register's QN by the register's name, since the
+base netlist was buffered, resized and restructured after synthesis. The
+stage adds:
 
-The new logic alone, mapped by Yosys and ABC on the RVT SS library without the
-barred cells, comes to 33 cells with the two flops, where the base revision's
-cones of the same outputs take 6 (est.), so the layout ECO should add about
-30 cells against its budget of 150. Resynthesis of the whole changed partition
-(``make eco-slice-synth``) gives 23,238 cells against 22,767, because ABC
-restructures the netlist, and is not a measure of the ECO.
+- the early read term, built from ``write_bank``, ``read_bank``,
+  ``write_row``, ``read_row``, ``write_valid``, ``flight`` and
+  ``u_sequencer.restore_mode``, with ``read_row < write_row`` as a ripple of
+  majority gates,
+- the early start ORed into every load of the base read start: the D inputs
+  of ``flight_reg`` (with the reset) and ``flight_bank_reg``, and each bank's
+  macro enable, taken where the bank's enable gate drives the buffers to its
+  two macros,
+- an AND with the readable flag of the read bank on the D inputs of
+  ``flight_final_reg`` and ``flight_last_reg``, cleared only for an early
+  start,
+- ``u_staging.read_lost_reg`` and ``u_staging.save_stall_reg`` as SDFHx1
+  (LVT), reset from the net of the ``core_rst_n`` buffer tree nearest the
+  staging control, on the nearest ungated ``core_clk`` leaf with room for two
+  sinks, and inserted into the nearest chain link between two scan flops of
+  that leaf, with that link's scan enable,
+- the stall in the save-issue decision.
+
+Synthesis spread ``save_reserve`` over several cones: ``issue_enable``'s next
+state holds its own copy of the decision's terms, so there is no single final
+gate that every load shares. ``read_busy`` reaches nothing but the decision,
+so the stage gives the decision ``read_busy || save_stall`` in its place
+(``!read_busy && !save_stall`` where the decision reads the register's QN),
+which puts ``!save_stall`` into every copy with one gate. Scan paths behind
+the register's buffers and inverters keep its own value.
+
+Only the new cells are placed, with every other cell locked, and only the
+nets whose pins changed lose their wires, to be routed again by
+``global_route -end_incremental`` and ``detailed_route``. The fill is taken
+out for the change and placed again after routing. The filler placer names
+each filler by its row and site, so away from the new cells the fill comes
+back unchanged.
+
+``make slice-stepping-b-size`` (``scripts/eco_size.py``) compares the DEF with
+the base's: cells added at most 150, cells moved at most 2% of the placed
+cells, no cell removed or resized, the macros, pins, power grid and outline
+unchanged, every clock tree cell and connection kept with the new flops on
+one existing leaf, and the scan chains unchanged but for one insertion of the
+new flops. Its self-test damages six copies of the result (a macro moved,
+2% of the cells moved, 151 cells added, a second re-stitch, the grid changed,
+a clock buffer moved) and each must fail. GDS, the final reports of both
+modes and the views follow with ``make slice-stepping-b-views``, sign-off with
+``make slice-stepping-b-signoff`` and the scan shift simulation with ``make
+slice-stepping-b-scan``. The results are in the run record of the second
+stepping's layout.
+
+The new logic comes to 35 cells with the two flops, against about 33 that
+Yosys and ABC map for it alone.
+Resynthesis of the whole changed partition (``make eco-slice-synth``) gives
+23,238 cells against 22,767, because ABC restructures the netlist, and is not a
+measure of the ECO. It is the netlist that sign-off proves the layout equal to.

@@ -243,8 +243,13 @@ two cycles to row writes. It is the patch `eco/stepping_b.patch` on copies of
 own sign-off configurations (`signoff/simd_slice_eco.toml`,
 `signoff/context_engine_eco.toml`). Its `workload` run measures
 `vgpr_save_cycles` of 1,089 against the base revision's 1,102, and lock,
-design, bench, coverage and mutants pass at both levels. The layout ECO on the
-routed partition is still to be written.
+design, bench, coverage and mutants pass at both levels. Its layout is a stage
+on the routed partition of simd_slice_route_6 (`make slice-stepping-b`,
+simd_slice_stepping_b_4): 35 cells added, none moved, 66 nets routed again
+and 0 DRC, setup +38.7 ps and hold +8.1 ps at FF in the final report, and
+`signoff run signoff/simd_slice_eco.toml` gives SIGNOFF PASS, its equivalence
+check proving the result equal to the resynthesized second stepping
+(runs/simd_slice_stepping_b.rst). The top has not been run with it yet.
 
 ## Tools
 
@@ -262,6 +267,7 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make top-units` | the top's cells and flops for each unit and skid buffer, from a synthesis that keeps them apart (runs/sizing.rst) |
 | `make model` | the Murphi models of the notification order and the save-issue pipeline, in both revisions (outside CI, about four and a half minutes) |
 | `make eco-rtl`, `make eco-signoff-function`, `make eco-bench-base` | the second stepping's copy of `rtl/` and `tb/` with its patch, its sign-off function checks at both levels, and its bench on the frozen RTL |
+| `make slice-stepping-b`, `make slice-stepping-b-size slice-stepping-b-views slice-stepping-b-signoff slice-stepping-b-scan` | the second stepping's layout ECO on the routed partition in `STEPPING_B_BASE` (default `build/simd_slice`) into `build/simd_slice_stepping_b`; its cells added and moved and frozen parts against the base, GDS, final reports and views, sign-off and scan shift. Unlike `make slice-eco`, which repairs timing on the extracted routing before fill, it changes the function, with every other cell locked |
 | `make eco-edit`, `eco/make_patch.sh` | an editable copy with the patch applied, and the patch written again from it |
 | `make slice`, `make top` | the flow of each level through placement, one checkpoint a stage, under `build/` |
 | `make slice-cts slice-route slice-eco slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), the ECO stage on the extracted routing with fill, GDS, final reports and its views for the top |
