@@ -1,11 +1,6 @@
-# Logic of the second stepping on the routed partition. Every term is taken
-# from a register's output by the register's name, because the base netlist
-# was buffered, resized and restructured after synthesis. A register's QN
-# carries its inverted value, as synthesis maps every flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set patch_cells {}
-set patch_nets {}
 
 proc find_inst {name} {
   set block [ord::get_db_block]
@@ -15,6 +10,9 @@ proc find_inst {name} {
   return $inst
 }
 
+# Every term is taken from a register's output by the register's name,
+# because the base netlist was buffered, resized and restructured after
+# synthesis. QN carries the register's inverted value.
 proc register_qn {name} {
   set net [[[find_inst $name] findITerm QN] getNet]
   if {$net eq "NULL"} { error "$name has no QN net" }
@@ -24,7 +22,7 @@ proc register_qn {name} {
 # A new cell with its inputs on the given nets and its output on a new net
 # of its own, which is returned.
 proc gate {name master inputs {output Y}} {
-  global patch_cells patch_nets
+  global patch_cells
   set block [ord::get_db_block]
   set cell_master [[ord::get_db] findMaster $master]
   if {$cell_master eq "NULL"} { error "no master $master" }
@@ -35,7 +33,6 @@ proc gate {name master inputs {output Y}} {
   set net [odb::dbNet_create $block stepping_b_${name}_net]
   [$inst findITerm $output] connect $net
   lappend patch_cells $inst
-  lappend patch_nets $net
   return $net
 }
 
@@ -113,7 +110,6 @@ foreach name {u_staging.read_lost_reg u_staging.save_stall_reg} {
   [$flop findITerm QN] connect $qn
   lappend new_flops $flop
   lappend patch_cells $flop
-  lappend patch_nets $qn
 }
 lassign $new_flops read_lost_flop save_stall_flop
 set read_lost_n [[$read_lost_flop findITerm QN] getNet]
