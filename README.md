@@ -90,8 +90,9 @@ Open, each in `signoff/pending` with its figure and cause:
   and the top has not yet been routed again with it.
 - The partition's insertion, 243.6 ps against 150 ps; three attempts at
   the tree stage reached 219.1 ps (runs/simd_slice_clock.rst).
-- The second stepping's layout ECO and its sign-off at both levels, and
-  release 1.0.
+- The second stepping at the top: the partition's layout ECO gives SIGNOFF
+  PASS (35 cells added, none moved; runs/simd_slice_stepping_b.rst), and
+  the top has not yet been run on the ECO partition's views. Release 1.0.
 
 Known misses, besides the open items:
 
