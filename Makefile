@@ -219,6 +219,8 @@ ci: $(SS_LIBS)
 	python3 scripts/run_checks.py \
 	  context_engine:function "signoff run signoff/context_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_BUILD)/context_engine" \
 	  simd_slice:function "signoff run signoff/simd_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_BUILD)/simd_slice" \
+	  context_engine_eco:function "$(MAKE) --no-print-directory eco-rtl && signoff run signoff/context_engine_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_BUILD)/context_engine_eco" \
+	  simd_slice_eco:function "$(MAKE) --no-print-directory eco-rtl && signoff run signoff/simd_slice_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_BUILD)/simd_slice_eco" \
 	  flow_simd_slice "$(MAKE) --no-print-directory ci-flow slice-place" \
 	  early/simd_slice "signoff run signoff/simd_slice.toml --early $(SLICE_BUILD)/placed.odb -j $(THREADS) --out $(CI_BUILD)/simd_slice.early" \
 	  synth_context_engine "$(MAKE) --no-print-directory top-synth" \

@@ -12,8 +12,10 @@ set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks core_clk]
 
 # MODE
-# Scan shift: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift and capture at the shift clock. scan_en is left free, so that its
+# path from the port to every scan flop's scan enable and every clock gate's
+# test enable is timed against the port budget below, as are the scan paths
+# and, at this period, the functional ones.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

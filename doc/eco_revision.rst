@@ -308,8 +308,12 @@ and ``designs/context_engine_eco.json``, which name the RTL and bench files
 under ``build/eco`` and the cases in ``tests/cases/eco``, and ``make eco-rtl``
 makes that copy. The partition's configuration holds the layout in
 ``build/simd_slice_stepping_b`` (``make slice-stepping-b``) to the netlist of
-``make eco-slice-synth`` in ``build/simd_slice_eco``. The top's layout files
-are to be in ``build/context_engine_eco``.
+``make eco-slice-synth`` in ``build/simd_slice_eco``. The top's configuration
+reads ``build/context_engine_stepping_b`` (``make top-stepping-b``), the base
+top streamed with that partition, and the partition's views and GDS from
+``build/simd_slice_stepping_b``. ``make stepping-b-signoff`` runs both, and
+``make signoff`` runs it after the base revision. CI runs lock, design and
+bench of both.
 
 .. list-table::
    :header-rows: 1

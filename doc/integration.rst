@@ -356,17 +356,27 @@ The first two run for hours (README, Commands). On the base revision's databases
 Second stepping
 ---------------
 
-This section is a placeholder until the ECO's layout build is written. The second stepping starts a staging bank's read-out once 16 rows are written, and a read-out that has lost two cycles to writes stalls save issue for one cycle (specification, Second stepping). It is an ECO on the partition master, so it reaches all four instances, and the top stays frozen.
+The second stepping starts a staging bank's read-out once 16 rows are written, and a read-out that has lost two cycles to writes stalls save issue for one cycle (specification, Second stepping). It is a layout ECO on the partition master, so it reaches all four instances, and the top stays frozen. Its ports, macros and pins are those of the base revision.
 
-Its RTL and bench exist as ``eco/stepping_b.patch``, which ``make eco-rtl`` applies to copies of ``rtl/`` and ``tb/`` under ``build/eco``, and its sign-off configurations are ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml``, whose layout files are in ``build/simd_slice_eco`` and ``build/context_engine_eco``. Lock, design, bench, coverage and mutants pass at both levels, with ``vgpr_save_cycles`` of 1,089 (``make eco-signoff-function``). Its ports, macros and pins are those of the base revision.
+Its RTL and bench are ``eco/stepping_b.patch``, which ``make eco-rtl`` applies to copies of ``rtl/`` and ``tb/`` under ``build/eco``. Lock, design, bench, coverage and mutants pass at both levels, with ``vgpr_save_cycles`` of 1,089 (``make eco-signoff-function``). The layout is built from the base databases by two targets:
 
-Its views are to be built by
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it writes
+   * - ``make slice-stepping-b-views``
+     - the ECO on the routed partition, its GDS, final reports and views, in ``build/simd_slice_stepping_b``
+   * - ``make top-stepping-b``
+     - the base top's GDS streamed again with that partition, in ``build/context_engine_stepping_b``, beside links to the base top's netlist, database and SPEF
+
+``make stepping-b-signoff`` runs ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml`` on these folders, and ``make signoff`` runs it after the base revision's sign-off. Its views are built by
 
 .. code-block:: sh
 
-   make handoff REVISION=eco SLICE_BUILD=<the ECO partition's build folder>
+   make handoff REVISION=eco SLICE_BUILD=build/simd_slice_stepping_b
 
-which writes them into ``build/handoff/eco/``. ``TOP_BUILD`` stays the base top, since the top is frozen. The top's GDS is streamed again with the ECO partition's GDS, and the top's timing views are written again with the ECO partition's views. Its netlist, SPEF, abstract and SDCs are those of the base top. The make targets that build the ECO partition's database, and their sign-off figures, are to be added here.
+which writes them into ``build/handoff/eco/``. ``TOP_BUILD`` stays the base top, since the top is frozen. The top's GDS is streamed again with the ECO partition's GDS, and the top's timing views are written again with the ECO partition's views. Its netlist, SPEF, abstract and SDCs are those of the base top.
 
 Known misses
 ============

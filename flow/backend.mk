@@ -103,7 +103,9 @@ top-final: top-gds
 top-signoff: top-final slice-signoff
 	signoff run signoff/context_engine.toml -D build=$(TOP_BUILD) -D slice_build=$(SLICE_BUILD) -j $(THREADS) --out build/signoff/context_engine
 
-# Every level from a clean checkout to GDS, then sign-off of each and the
-# project's own checks.
+# Every level of both revisions from a clean checkout to GDS, then sign-off of
+# each and the project's own checks. The second stepping's layout ECO runs on
+# the partition that the base flow routed, and its top is the base top.
 signoff: slice-signoff top-signoff
+	$(MAKE) --no-print-directory stepping-b-signoff
 	$(MAKE) --no-print-directory checks

@@ -104,7 +104,32 @@ slice-stepping-b-views: slice-stepping-b-final
 	done
 
 slice-stepping-b-signoff: slice-stepping-b-final eco-slice-synth
-	signoff run signoff/simd_slice_eco.toml -D build=$(STEPPING_B_BUILD) -j $(THREADS) --out build/signoff/simd_slice_eco
+	signoff run signoff/simd_slice_eco.toml -D build=$(STEPPING_B_BUILD) -D base_build=$(STEPPING_B_BASE) \
+	  -D synth_build=$(ECO_SLICE_BUILD) -j $(THREADS) --out build/signoff/simd_slice_eco
 
-slice-stepping-b-scan:
-	python3 scripts/scan_shift.py --odb $(STEPPING_B_BUILD)/final.odb --build $(CHECK_BUILD)/scan_shift/simd_slice_stepping_b
+slice-stepping-b-scan: check-scan-slice-stepping-b
+
+# TOP OF THE SECOND STEPPING
+# The base top's routed database, netlist and extraction are used as they are,
+# and only its GDS is streamed again with the second stepping's partition.
+TOP_STEPPING_B_BUILD ?= build/context_engine_stepping_b
+TOP_STEPPING_B_LEFS = $(filter-out %/simd_slice.lef,$(TOP_MACRO_LEFS)) $(STEPPING_B_BUILD)/views/simd_slice.lef
+
+.PHONY: top-stepping-b top-stepping-b-signoff stepping-b-signoff
+
+top-stepping-b: top-final slice-stepping-b-views
+	@mkdir -p $(TOP_STEPPING_B_BUILD)
+	@for file in synth.v final.odb final.def final.spef; do \
+	  ln -sfn $(abspath $(TOP_BUILD))/$$file $(TOP_STEPPING_B_BUILD)/$$file || exit 1; \
+	done
+	@env $(TOP_ENV) BUILD=$(TOP_STEPPING_B_BUILD) $(STAGE) $(TOP_STEPPING_B_BUILD) gds $(TOP_BUILD)/final.def $(STEPPING_B_BUILD)/final.gds \
+	  $(STEPPING_B_BUILD)/views/simd_slice.lef flow/common/gds.py \
+	  -- $(PYTHON) flow/common/gds.py --def $(TOP_BUILD)/final.def --top context_engine --out $(TOP_STEPPING_B_BUILD)/final.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEFS) $(TOP_STEPPING_B_LEFS) --gds $(KIT_GDS) $(STEPPING_B_BUILD)/final.gds
+
+top-stepping-b-signoff: top-stepping-b eco-rtl
+	signoff run signoff/context_engine_eco.toml -D build=$(TOP_STEPPING_B_BUILD) -D slice_build=$(STEPPING_B_BUILD) \
+	  -D base_build=$(TOP_BUILD) -j $(THREADS) --out build/signoff/context_engine_eco
+
+# Both levels of the second stepping, after the base's sign-off
+stepping-b-signoff: slice-stepping-b-signoff top-stepping-b-signoff

@@ -2,7 +2,7 @@
 # Made from the routed databases in SLICE_BUILD and TOP_BUILD, which are only
 # read, so no layout stage runs here. A later revision gets a folder of its
 # own, for example
-#   make handoff REVISION=eco SLICE_BUILD=build/simd_slice_eco
+#   make handoff REVISION=eco SLICE_BUILD=build/simd_slice_stepping_b
 # and the frozen top is then streamed and timed with that revision's partition.
 REVISION ?=
 HANDOFF_DIR = build/handoff$(if $(REVISION),/$(REVISION))

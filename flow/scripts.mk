@@ -11,7 +11,7 @@ TOP_MACRO_SS = $(TOP_SRAM_LIBS) $(SLICE_VIEW_SS)
 SLICE_SCRIPT_ENV = $(SLICE_ENV) LIB_FILES="$(SS_LIBS)" MACRO_LIB_FILES="$(SLICE_MACRO_SS)"
 TOP_SCRIPT_ENV = $(TOP_ENV) LIB_FILES="$(SS_LIBS)" MACRO_LIB_FILES="$(TOP_MACRO_SS)"
 
-.PHONY: check-scan-slice check-scan-top check-scan-self-test
+.PHONY: check-scan-slice check-scan-top check-scan-slice-stepping-b check-scan-top-stepping-b check-scan-self-test
 .PHONY: check-figures-slice check-figures-top check-figures-self-test
 .PHONY: check-clock-slice check-clock-top check-clock-self-test
 .PHONY: check-views-slice check-views-top check-flat check-flat-self-test checks
@@ -22,6 +22,14 @@ check-scan-slice:
 
 check-scan-top:
 	python3 scripts/scan_shift.py --odb $(TOP_DB) --partition-odb $(SLICE_DB) --build $(CHECK_BUILD)/scan_shift/context_engine
+
+# The second stepping's partition, alone and in the base top
+check-scan-slice-stepping-b:
+	python3 scripts/scan_shift.py --odb $(STEPPING_B_BUILD)/final.odb --build $(CHECK_BUILD)/scan_shift/simd_slice_stepping_b
+
+check-scan-top-stepping-b:
+	python3 scripts/scan_shift.py --odb $(TOP_DB) --partition-odb $(STEPPING_B_BUILD)/final.odb \
+	  --build $(CHECK_BUILD)/scan_shift/context_engine_stepping_b
 
 check-scan-self-test:
 	python3 scripts/scan_shift.py --odb $(SLICE_DB) --build $(CHECK_BUILD)/scan_shift/self_test --self-test
@@ -103,6 +111,9 @@ checks:
 	python3 scripts/run_checks.py \
 	  scan_shift_simd_slice "$(MAKE) --no-print-directory check-scan-slice" \
 	  scan_shift_context_engine "$(MAKE) --no-print-directory check-scan-top" \
+	  eco_size_simd_slice "$(MAKE) --no-print-directory slice-stepping-b-size" \
+	  scan_shift_simd_slice_stepping_b "$(MAKE) --no-print-directory check-scan-slice-stepping-b" \
+	  scan_shift_context_engine_stepping_b "$(MAKE) --no-print-directory check-scan-top-stepping-b" \
 	  figures_simd_slice "$(MAKE) --no-print-directory check-figures-slice" \
 	  figures_context_engine "$(MAKE) --no-print-directory check-figures-top" \
 	  clock_boundary_simd_slice "$(MAKE) --no-print-directory check-clock-slice" \

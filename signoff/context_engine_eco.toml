@@ -3,11 +3,11 @@ name = "context_engine-eco"
 design = "designs/context_engine_eco.json"
 patience = 3
 
-# The top of the second stepping is the base top's routed database with the
-# partition's ECO views, built in folders of their own; the base top is its start.
+# The top of the second stepping is the base top's routed database, streamed
+# with the partition's layout ECO (make top-stepping-b); the base top is its start.
 [vars]
-build = "build/context_engine_eco"
-slice_build = "build/simd_slice_eco"
+build = "build/context_engine_stepping_b"
+slice_build = "build/simd_slice_stepping_b"
 base_build = "build/context_engine"
 
 [files]

@@ -1,11 +1,14 @@
 # TIMING CONSTRAINTS
 # The flow leaves scan_en free, so that shift paths get hold repair beside the
-# functional ones. Sign-off holds it in each mode by case analysis.
+# functional ones. Sign-off holds it at 0 in the functional mode and leaves it
+# free in the shift mode, where it is timed from its port.
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 # With scan_en free, functional setup from it would be judged against the
-# register file budget. It is static in functional mode and has half a shift
-# cycle in shift mode, so its setup is left to sign-off.
+# functional period and the register file budget. It is static in the
+# functional mode and has half a shift cycle in the shift mode, so its setup
+# is timed only by the shift mode's constraints, in the final report and in
+# sign-off.
 set_false_path -setup -from [get_ports scan_en]
 
 # PARASITIC ESTIMATES
