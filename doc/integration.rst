@@ -188,12 +188,12 @@ The top's tree brings each partition's clock pin in early by the partition's ins
 
 The 5% OCV does not let the insertion cancel entirely. The input and output delays count from one register's clock pin near the mean, which the timer takes late for setup while it takes the capture register's clock early, so about 10% of the insertion comes off every input port's setup window. On context_engine_final_3 that was about 71 ps at SS, and about 45 ps off the hold side at FF (run records, section Input port windows of the second pass). A chip tree that shortens the path to the top's pin does not change this, because the loss is inside the top.
 
-``ring_clk`` needs no balance against ``core_clk``. Every crossing between the two passes a two-flop synchronizer or a register held still by the handshake (specification, Register ring node and reset scheme, section Core-side handshake), and the constraints bound those paths to one core period without a hold check.
+``ring_clk`` may stop between cycles and restart, and the core domain does not depend on it. It needs no balance against ``core_clk``. Every crossing between the two passes a two-flop synchronizer or a register held still by the handshake (specification, Register ring node and reset scheme, section Core-side handshake), and the constraints bound those paths to one core period without a hold check.
 
 Resets
 ======
 
-Both resets are active low and synchronous to their own clocks, and both are west-edge inputs timed like the other ports of their clock. ``core_rst_n`` (y = 98.08 um) is retimed in two flops and then five distribution flops of equal depth, one for the top's own units and one for each partition, so the top and the four partitions leave reset on the same edge. ``engine_ready`` (y = 81.56 um) rises in the cycle after every unit has left reset. The chip must keep every input that has no ready (``vmem_*``, ``rfS_wb_*``, ``rfS_rd_busy``, ``rfS_wr_busy``, ``mem_wr_done``, ``mem_rsp_*``, ``sgpr_rsp_*``, ``state_rsp_*``, ``lds_rsp_*``) idle until ``engine_ready`` is high, and must reset the compute unit and its side of the memory channel together with ``core_rst_n`` (interface specification, Resets at the ports). ``ring_rst_n`` resets only the ring side of the ring node. Either reset may come alone.
+Both resets are active low and synchronous to their own clocks, and both are west-edge inputs timed like the other ports of their clock. ``core_rst_n`` (y = 98.08 um) is retimed in two flops and then five distribution flops of equal depth, one for the top's own units and one for each partition, so the top and the four partitions leave reset on the same edge. The engine therefore acts on ``core_rst_n`` four cycles late, and the chip must hold it low for at least four ``core_clk`` cycles (interface specification, Sender rules, S12). ``engine_ready`` (y = 81.56 um) rises in the cycle after every unit has left reset. The chip must keep every input that has no ready (``vmem_*``, ``rfS_wb_*``, ``rfS_rd_busy``, ``rfS_wr_busy``, ``mem_wr_done``, ``mem_rsp_*``, ``sgpr_rsp_*``, ``state_rsp_*``, ``lds_rsp_*``) idle until ``engine_ready`` is high, and must reset the compute unit, its register files and its side of the memory channel together with ``core_rst_n`` (interface specification, Resets at the ports). ``ring_rst_n`` resets only the ring side of the ring node. Either reset may come alone.
 
 Port budgets
 ============

@@ -243,7 +243,7 @@ Read
 
 A save reads the beats of VGPRs 0 to ``vgpr_count`` - 1 of its wave in the order (0, 0), (0, 1), ... (``vgpr_count`` - 1, 3), each exactly once and whatever the wave's lane count.
 
-Once a save has put its first read on ``rf_rd_valid``, the read of its next beat is on ``rf_rd_valid`` in every cycle n unless one of these holds it:
+The first read of a save is on ``rf_rd_valid`` five cycles after its command leaves the trap skid buffer (see Trap command and completion), which is six cycles after its acceptance on an idle engine, unless one of the conditions below holds it. Once a save has put its first read on ``rf_rd_valid``, the read of its next beat is on ``rf_rd_valid`` in every cycle n unless one of these holds it:
 
 - ``rf_rd_busy`` was high in cycle n-2.
 - A writeback to that VGPR of the wave was announced in cycle n-2.
@@ -280,14 +280,14 @@ A ``vmem_issue`` at the top pins passes the west input flop and one retiming flo
 - A return to a tag that is not valid is ignored.
 - An issue to a tag that is valid, or to a tag of ``RETURN_TABLE_DEPTH`` or more, sets the partition's sticky ``table_error`` and leaves the table unchanged.
 - ``table_error`` is reported in ``trap_done_error`` of every trap of that SIMD that completes while it is set, and in bits 19:16 of the ring STATUS register. Writing 1 to its bit of ERROR_CLEAR (the top pulses ``table_error_clear``) or a core reset clears it.
-- The trap command reaches a partition through at least as many flops as the notifications, so every notification that precedes a trap's acceptance at the pins is in the table before that save starts.
+- The trap command reaches a partition through one flop more than the notifications, so every notification at the pins up to and including the cycle of a trap's acceptance is in the table before that save starts.
 
 Latency. Let a ``vmem_return`` arrive at the top pins in cycle t and clear the last entry that covers the VGPR at the save pointer. If nothing else holds the save back (no writeback or read busy announced for the read's cycle, room in the bank), the read of that beat appears on the partition's ``rf_rd_valid`` no later than cycle t+6. The plan has it in t+5 (west flop, retiming flop, partition input flop, table clear, decision and ``rf_rd`` flop). The testbench asserts the limit.
 
 Trap command and completion
 ===========================
 
-A command is accepted in a cycle with ``trap_valid`` and ``trap_ready`` high, into a two-entry skid buffer. ``trap_ready`` is low while both entries are full and while in reset. Commands leave the buffer in order, each once the previous trap of its SIMD has completed, at the earliest in the cycle of that trap's ``trap_done_valid``. A save stays in flight until memory has reported its beats complete. A command for a busy SIMD therefore waits, and so does every command behind it.
+A command is accepted in a cycle with ``trap_valid`` and ``trap_ready`` high, into a two-entry skid buffer. Commands leave the buffer in order. A command leaves in the first cycle after its acceptance in which it is at the head and no earlier trap of its SIMD is in flight. A trap is out of flight in the cycle of its ``trap_done_valid``, and a save stays in flight until memory has reported its beats complete. A command for a busy SIMD therefore waits, and so does every command behind it. ``trap_ready`` is low while both entries are full and in reset, and it rises in the cycle after a command leaves a full buffer.
 
 The collector and the LDS staging each serve one trap at a time, in order of acceptance. Every trap moves the state record (eight state entries), ceil(min(``trap_sgpr_count``, 128) / 2) SGPR pairs, ``trap_vgpr_count`` VGPRs and ``trap_lds_size`` bytes of LDS. A count of zero moves nothing of that kind.
 
@@ -296,7 +296,7 @@ The collector and the LDS staging each serve one trap at a time, in order of acc
 Between pulses, ``trap_done_simd``, ``trap_done_wave`` and ``trap_done_error`` hold the values of the last pulse. From a core reset until the first completion after it they are 0.
 
 - A save completes once every beat of its streams has been accepted on ``mem_wr`` and every beat accepted up to and including its last one has been reported on ``mem_wr_done`` (see Write completion). A restore issued after its ``trap_done_valid`` therefore reads the saved data.
-- A restore completes once every register file row, SGPR pair, state entry and LDS word of the trap has been written on its port.
+- A restore completes once every register file row, SGPR pair, state entry and LDS word of the trap has been written on its port. Its ``trap_done_valid`` is high four cycles after the last write taken on ``rfS_wr``, ``sgpr_wr`` or ``state_wr`` and five cycles after the last one taken on ``lds_wr``, whichever is later, or later still when another trap's completion takes that cycle.
 - At most one completion is signalled per cycle.
 - Completions of one SIMD come in order of acceptance. The order across SIMDs is free.
 - ``trap_done_error`` is 1 when ``trap_sgpr_count`` was above 128 or when the SIMD's ``table_error`` is set at completion.
@@ -406,7 +406,9 @@ index  name          side  type  contents
 =====  ============  ====  ====  ======================================================================
 0x00   NODE_ID       ring  RO    {16'h0000, 8'h01, ``ring_node_id``}
 0x01   SCRATCH       ring  RW    32 bits, 0 after a ring reset
-0x10   STATUS        core  RO    bit 0 ``engine_ready``, bits 7:4 partition busy of SIMD 3 to 0, bit 8 collector busy, bit 9 LDS staging busy, bits 19:16 ``table_error`` of SIMD 3 to 0, other bits 0
+0x10   STATUS        core  RO    bit 0 ``engine_ready``, bits 7:4 partition busy of SIMD 3 to 0, bit 8 collector busy, bit 9 LDS staging busy, bits 19:16 ``table_error`` of SIMD 3 to 0, other bits 0.
+                                 Partition s is busy from the cycle after its command leaves the trap skid buffer up to and including the cycle after the partition's ``done_valid``.
+                                 The collector and the LDS staging are busy from their start until their part of the trap is finished, that is until the write arbiter has taken a save's last word or their port has taken a restore's last write. The LDS staging's bit passes a relay flop and falls one cycle later.
 0x11   ERROR_CLEAR   core  W1C   writing 1 to bit i clears SIMD i's ``table_error``, reads 0
 0x12   TRAP_COUNT    core  RO    traps completed since core reset, wraps at 32 bits
 other                ring  RO    indices 0x02 to 0x0F read 0 and ignore writes
@@ -428,11 +430,11 @@ No port accepts a transfer while the logic behind it is in reset. While a domain
 Core reset
 ----------
 
-While ``core_rst_n`` is low, and until the retimed reset has been released, ``trap_ready``, ``engine_ready``, ``trap_done_valid``, ``rfS_rd_valid``, ``rfS_wr_valid``, ``sgpr_*_valid``, ``state_*_valid``, ``lds_*_valid``, ``mem_wr_valid``, ``mem_rd_valid`` and ``mem_rsp_ready`` are low. ``engine_ready`` rises in the cycle after every unit has left reset. A trap presented in the first cycle after the reset ends waits for ``trap_ready``. The senders of inputs without a ready (``vmem_*``, ``rfS_wb_*``, ``rfS_rd_busy``, ``rfS_wr_busy``, ``mem_wr_done``, ``mem_rsp_*``, ``sgpr_rsp_*``, ``state_rsp_*``, ``lds_rsp_*``) send nothing while ``engine_ready`` is low, and the engine ignores those inputs until it rises.
+The engine retimes ``core_rst_n`` through two flops and a distribution flop, so ``trap_ready``, ``engine_ready``, ``trap_done_valid``, ``rfS_rd_valid``, ``rfS_wr_valid``, ``sgpr_*_valid``, ``state_*_valid``, ``lds_*_valid``, ``mem_wr_valid``, ``mem_rd_valid`` and ``mem_rsp_ready`` follow it late. For ``core_rst_n`` falling in cycle n they may still be active in cycles n to n+3 (``engine_ready`` to n+2), and they are low from n+4 until ``engine_ready`` rises. ``engine_ready`` rises in the cycle after every unit has left reset, which is cycle r+4 for a release in cycle r (the first cycle with ``core_rst_n`` high). Sender rule S12 gives the shortest core reset. A trap presented in the first cycle after the reset ends waits for ``trap_ready``. The senders of inputs without a ready (``vmem_*``, ``rfS_wb_*``, ``rfS_rd_busy``, ``rfS_wr_busy``, ``mem_wr_done``, ``mem_rsp_*``, ``sgpr_rsp_*``, ``state_rsp_*``, ``lds_rsp_*``) send nothing while ``engine_ready`` is low, and the engine ignores those inputs until it rises.
 
-The compute unit and its side of the memory channel are reset with the core domain. No load, trap, register file access, memory read or write, or SGPR, state or LDS request is outstanding across a core reset, and no response or ``mem_wr_done`` for a transfer made before it is delivered after it. The core reset clears the engine's counts of beats taken and completed.
+The compute unit, its register files and its side of the memory channel are reset with the core domain, so they present nothing to the engine and take nothing from it in cycles n to n+3. No load, trap, register file access, memory read or write, or SGPR, state or LDS request is outstanding across a core reset, and no response or ``mem_wr_done`` for a transfer made before it is delivered after it. The core reset clears the engine's counts of beats taken and completed.
 
-Ring traffic keeps flowing during a core reset. Ring-side registers answer as usual. A core-side access whose request reaches the core side while it is in reset is answered with ``32'hDEAD_C0DE``, and a write then has no effect. The core side clears its acknowledge and holding register only while the synchronized request is low.
+Ring traffic keeps flowing during a core reset. Ring-side registers answer as usual. A core-side access whose request the core side accepts in reset is answered with ``32'hDEAD_C0DE``, and a write then has no effect. The core side clears its acknowledge and holding register only while the synchronized request is low.
 
 .. list-table::
    :header-rows: 1
@@ -441,15 +443,15 @@ Ring traffic keeps flowing during a core reset. Ring-side registers answer as us
    * - core reset asserted while the access is
      - outcome
    * - waiting for the core side to see the request
-     - answered with ``32'hDEAD_C0DE``
+     - answered with ``32'hDEAD_C0DE`` when the core side accepts the request in reset (below)
    * - acknowledged, result in the holding register
      - acknowledge and holding register are kept while the request is high, so the response carries the result taken before the reset (a write was performed)
    * - past the acknowledge, request dropped on the ring side
      - the response has already been sent, and the core side drops the acknowledge once the synchronized request is low
    * - idle, between accesses
-     - the next core-side access during the reset is answered with ``32'hDEAD_C0DE``
+     - the next core-side access is answered with ``32'hDEAD_C0DE`` when the core side accepts its request in reset (below)
 
-In every phase exactly one response leaves the node for the access. An access whose request reaches the core side after the retimed reset is released is answered normally. Because the request crosses a two-flop synchronizer, a core-side access made in the first ``ring_clk`` cycle after ``core_rst_n`` rises may get either outcome, and the testbench accepts both there. In STATUS read right after a core reset, ``engine_ready`` may still be 0.
+In every phase exactly one response leaves the node for the access. The outcome is decided where the core side accepts the request, two or three ``core_clk`` cycles after the request rises at the end of ring cycle m+2, for an access on ``ring_in`` in ring cycle m. It is ``32'hDEAD_C0DE`` when ``core_rst_n`` was low three core cycles before that accept. So an access made in the last three ring cycles of a core reset may get either outcome, and one made after the reset ends is answered normally. In STATUS read right after a core reset, ``engine_ready`` may still be 0.
 
 Ring reset
 ----------
@@ -472,7 +474,7 @@ The testbench asserts each of these on the traffic it drives.
    * - S2
      - A load's ``vmem_return`` is sent no earlier than the ``rfS_wb_*`` announcement of the load's last register write.
    * - S3
-     - A wave's last ``vmem_issue`` and its last VALU or SALU write announcement come in cycles before the acceptance of its trap command.
+     - A wave's last ``vmem_issue`` and its last VALU or SALU write announcement come no later than the cycle in which its trap command is accepted.
    * - S4
      - ``vmem_issue_vgpr`` + ``vmem_issue_count`` is at most 255 (no wrap).
    * - S5
@@ -490,7 +492,7 @@ The testbench asserts each of these on the traffic it drives.
    * - S11
      - The ring master has at most one access to a node outstanding until its response has come back, removes responses from the ring, and leaves the ring idle often enough for responses to go out.
    * - S12
-     - ``ring_rst_n`` is held low for at least one ``ring_clk`` cycle while ``core_clk`` runs.
+     - ``core_rst_n`` is held low for at least four ``core_clk`` cycles. ``ring_rst_n`` is held low for at least one ``ring_clk`` cycle while ``core_clk`` runs.
    * - S13
      - ``mem_wr_done`` pulses once for every beat taken on ``mem_wr``, in the order the beats were taken, at most once a cycle and at the earliest in the cycle after the beat was taken. At most 65,535 beats are taken and not yet reported.
 

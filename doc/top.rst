@@ -110,16 +110,18 @@ then.
 A record with all flags set completes. ``trap_done_valid`` pulses in the
 next cycle with the SIMD, the wave and the error, which is ``sgpr_error`` or
 the partition's ``table_error`` at that time. When two records complete
-together the lower SIMD goes first. The record is freed with the pulse, and
-a command for that SIMD may be accepted in the following cycle.
+together the lower SIMD goes first. The record is freed at the edge that
+raises the pulse, so the next command for that SIMD can leave the skid
+buffer in the cycle of the pulse.
 ``trap_count`` counts completions for the ring TRAP_COUNT register and wraps
 at 32 bits.
 
 The command reaches the partition's pins through the skid buffer, the
 command register and the slice's command register, one flop more than the
-notifications take through ``engine_notify``. Every notification that
-precedes the trap at the pins is therefore in the return table before the
-partition sees the command.
+notifications take through ``engine_notify``. Every notification at the
+pins up to and including the trap's cycle is therefore written into the
+return table no later than the edge at which the sequencer takes the
+command, a cycle before its first save-issue decision.
 
 Write completion
 ~~~~~~~~~~~~~~~~

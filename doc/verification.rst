@@ -183,7 +183,7 @@ Assertions
    * - A6
      - Tags on ``vmem_issue`` and ``vmem_return`` are below ``RETURN_TABLE_DEPTH``, except the issues that ``tag_error`` sends out of range on purpose.
    * - A7
-     - The bench keeps the sender rules. It sends no input without a ready, ``mem_wr_done`` included, while ``engine_ready`` is low (S6). A wave's last issue is in a cycle before its trap and no issue follows it (S3). There is no writeback to a restoring wave (S1), nor to a held wave where no load entry covers the VGPR (S3). Every return comes no earlier than the announcement of its load's last write (S2). ``mem_wr_done`` pulses only while a beat accepted in an earlier cycle is waiting for it (S13). The pulses that the memory model sends with nothing outstanding on purpose are exempt from S6 and S13, and the check fails if one of them finds a beat outstanding. The ring master never sends an access to the node while its previous access to the node has not been answered (S11).
+     - The bench keeps the sender rules. It sends no input without a ready, ``mem_wr_done`` included, while ``engine_ready`` is low (S6). A wave's last issue is in a cycle before its trap, which is stricter than S3, and no issue follows it. There is no writeback to a restoring wave (S1), nor to a held wave where no load entry covers the VGPR (S3). Every return comes no earlier than the announcement of its load's last write (S2). ``mem_wr_done`` pulses only while a beat accepted in an earlier cycle is waiting for it (S13). The pulses that the memory model sends with nothing outstanding on purpose are exempt from S6 and S13, and the check fails if one of them finds a beat outstanding. The ring master never sends an access to the node while its previous access to the node has not been answered (S11).
    * - A8
      - Once a save has put its first read on ``rfS_rd_valid``, the read of its next beat is on the bus in every cycle n in which nothing can hold it: no ``rfS_rd_busy`` in cycle n-2, no writeback to that VGPR number (any wave) announced in cycle n-2, no entry of the wave covering the VGPR that is valid at the pins or was returned after cycle n-6, and room in the staging bank. The bench counts a bank as free once all 64 rows it held before have been accepted on ``mem_wr`` by cycle n-2, which is well after its read-out has ended, so for rows from 128 on the check applies only where the channel has kept up.
    * - A9
@@ -193,7 +193,7 @@ Assertions
    * - A11
      - In ``simd_slice_tb``, from the cycle ``restore_ready`` first rises for a restore until its ``done_valid``, every word the bench offers is taken in that cycle. The bench offers a word whenever the row is covered by a credit. It starts each restore with 64 credits, spends one on the low word of each row and gets one back with each ``restore_credit``, and it does not look at ``restore_ready`` before offering.
    * - A12
-     - A save's ``trap_done_valid`` comes exactly in cycle n + 4, where n is the cycle of the ``mem_wr_done`` pulse that completes its last beat, or later only while every cycle from n + 4 on carries the completion of another trap (interface specification, section Write completion). The latency of 4 comes from the reference model through the case file. Pulses are counted at the pins by the rule of the specification: only while a beat taken in an earlier cycle waits for one, and only while ``engine_ready`` is high. So a pulse with nothing outstanding moves no save's cycle, and one that the engine counted would complete a later save one pulse early. A restore is not timed, because the specification gives no cycle for its completion.
+     - A save's ``trap_done_valid`` comes exactly in cycle n + 4, where n is the cycle of the ``mem_wr_done`` pulse that completes its last beat, or later only while every cycle from n + 4 on carries the completion of another trap (interface specification, section Write completion). The latency of 4 comes from the reference model through the case file. Pulses are counted at the pins by the rule of the specification: only while a beat taken in an earlier cycle waits for one, and only while ``engine_ready`` is high. So a pulse with nothing outstanding moves no save's cycle, and one that the engine counted would complete a later save one pulse early. A restore's completion is not timed.
 
 Each check was seen to fail on a bad input, by editing a copy of the bench: the rotation without the beat term, read data one cycle early, the latency limit set to 4, a busy announced to the model but not to the engine, a writeback compared one cycle early, the reset window shortened by a cycle, a trap sent before its load's issue, a return beat with one bit flipped, one digit of a model digest, and the ring handshake one cycle shorter and one longer. Each run failed at the first affected transfer with the message of that check. A8, the hold of the completion fields and the tag sweep of ``tag_error`` were seen to fail on edited scratch copies of the RTL, each carrying one of the mutants listed under Mutants below: a match precompute stuck at 1 or with its range test inverted, the VGPR advance taken at beat 1, ``trap_done_wave`` loaded in every cycle, and an issue to a valid tag 42 accepted.
 
@@ -273,7 +273,7 @@ The twelve runs of ``context_engine_tb`` take 4.9 s of Verilator run time on the
 
 A bad-stimulus case, ``tests/cases/ring_overrun.hex``, is generated with the others but is not one of the runs. It sends a core-side read and then a second access to the node before the first is answered, and ``+test=ring_overrun`` must fail on A7 (S11).
 
-The Murphi models' counterexamples (see the Murphi models of the save ordering) are covered as follows. ``issue_with_trap`` is in ``drain`` with the issue in the cycle before the trap. Sender rule S3 forbids an issue in the same cycle as its wave's trap, so that half is not sent. ``tag_reuse_same_cycle`` is in ``tag_error``, on every tag of every table. ``rd_busy_at_first_read``, ``return_to_read_latency`` and ``writeback_at_read_cycle`` are in ``drain``. ``table_tag_out_of_range`` is in ``tag_error`` with tags 48 and 63, the range that a depth of 48 leaves.
+The Murphi models' counterexamples (see the Murphi models of the save ordering) are covered as follows. ``issue_with_trap`` is in ``drain`` with the issue in the cycle before the trap. The bench sends no issue in the same cycle as its wave's trap, which sender rule S3 allows, so that half is not covered. ``tag_reuse_same_cycle`` is in ``tag_error``, on every tag of every table. ``rd_busy_at_first_read``, ``return_to_read_latency`` and ``writeback_at_read_cycle`` are in ``drain``. ``table_tag_out_of_range`` is in ``tag_error`` with tags 48 and 63, the range that a depth of 48 leaves.
 
 Throughput
 ----------
@@ -455,16 +455,16 @@ Misses and weaknesses
 - In legal traffic a save always meets the first VGPR of a load entry first, so the entry's count field cannot change a save. A match that wrongly depends on the count is shown by A8, but a count field read too small is not.
 - A8 and the hold of the completion fields between pulses go beyond the interface specification as written, which states only the return-to-read limit and leaves the fields undefined between pulses. Both follow the RTL and the specification's save-issue decision, and the interface specification is to state them.
 - A8 counts a staging bank as free only once the channel has accepted its rows, so from row 128 on it times reads only where the channel has kept up with the saves.
-- The first read of a save is not timed, because the interface gives no bound from the trap's acceptance to it. A save held before its first read shows only as a hang, through the watchdog.
+- The first read of a save is not timed against the cycle that the interface specification gives for it. A save held before its first read shows only as a hang, through the watchdog.
 - At most 8,228 ``mem_wr`` beats can be outstanding (see Completion cycle and the counts of write beats), so the limit of 65,535 in sender rule S13 is never approached. No save is given a target of exactly 0 modulo 2^16.
-- A restore's ``trap_done_valid`` is checked only for coming after its last write, because the specification gives no cycle for it.
+- A restore's ``trap_done_valid`` is checked only for coming after its last write, not at the cycle that the interface specification gives for it.
 - Two completions falling due in one cycle are reached once, with the restore on SIMD 0 going first and the save on SIMD 3 a cycle later. The opposite order, which the interface also allows, is not seen.
 - S11 is checked on the bench's own ring master. The node's answer to a second access while one is open is specified but is not part of a passing run.
 - ``simd_slice_tb`` starts sending a restore's words once ``restore_ready`` has risen for it, and drives no notifications and no writebacks. Those are covered by the top's bench.
 - At the top, an LDS read issued in the cycle an LDS bank is freed is never reached, and neither is the distributor's spare entry, which only a stalled destination would fill.
 - STATUS busy bits are checked only at rest and for one save held by a load. A completion or error in the cycle of a STATUS or TRAP_COUNT sample is not tested, and neither is a tag error that arrives while a trap of that SIMD is in flight, nor an ERROR_CLEAR in the cycle of a new error.
 - ``trap_ready`` is checked in reset and through the handshake, but not against the occupancy of the skid buffer.
-- A trap in the same cycle as an issue for its wave is not sent, because sender rule S3 forbids it, although the protocol models allow it. The issue in the cycle before the trap is sent.
+- A trap in the same cycle as an issue for its wave is not sent, although sender rule S3 and the protocol models allow it. The issue in the cycle before the trap is sent.
 - ``scan_en`` is held low. Scan is covered by the scan shift simulation, not by this bench.
 - The second stepping (the first write after 16 staged rows) is not part of this bench. Its stall term holds save reads that A8 expects, so its bench patch must teach A8 that term.
 - The LDS and collector credits are internal and are not checked at the ports.

@@ -99,8 +99,8 @@ Known misses, besides the open items:
 - The bench holds at most 8,228 write beats outstanding, the most that one
   save in flight per SIMD can write, so 32,767 outstanding beats are never
   reached. A restore's `trap_done_valid` is checked only for coming after
-  its last write, since the specification gives no cycle for it
-  (doc/verification.rst).
+  its last write, not at its exact cycle (document Verification, Misses
+  and weaknesses).
 - The eight skid buffers at the top's ports and port 2's restore skid have
   no distance or timing report behind them (runs/sizing.rst).
 - A restore is slower at long memory latency with one bank of credits:
