@@ -438,6 +438,6 @@ Each miss stands in the README's known misses or in ``signoff/pending`` (its key
      -
      - README
    * - restore time at long memory latency
-     - about 2,841 cycles for 128 VGPRs at a read latency of 200 cycles with one bank of credits, against 1,617 with two (directed simulation, not kept)
+     - 2,838 cycles for 128 VGPRs at a read latency of 200 cycles with one bank of credits, against 1,270 at a latency of 4 (directed simulation, not kept)
      -
      - README

@@ -233,73 +233,38 @@ Every stage from the staging read-out to ``mem_wr`` must therefore pass one word
 Restore time
 ------------
 
-There is no restore target. A partition's restore is paced by its 64 credits. Bank B starts to fill only once bank A is full and its first row has been written, so B fills while A is read out, one read latency behind it. Each bank of 64 rows then takes about 128 cycles of read-out plus the memory read latency, and a long latency costs restore rate. With 128 credits the rate was higher, but a row could arrive while both banks were held, which stalled the shared restore bus for every destination (see the partition's restore path).
+There is no restore target. A partition's restore is paced by its 64 credits. Bank B starts to fill only once bank A is full and its first row has been written, so B fills while A is read out, one read latency behind it. Each bank of 64 rows then takes about 128 cycles of read-out plus the memory read latency, and a long latency costs restore rate.
 
-We measured a restore of 128 VGPRs of one wave64 on SIMD 0, with no SGPRs and no LDS, in a directed Verilator simulation of the top RTL. The memory took every read at once and returned it L cycles after the request, in order. The figure is the number of cycles from the trap's acceptance at the pins to its ``trap_done_valid``. That directed bench was not kept in the repository, so no committed run reproduces these figures.
+The collector takes each beat into two input registers at the bus rate and has one credit (see the top's address generation), so its part of a restore moves one beat per memory round trip, about L + 14 cycles for a read latency of L. A trap with 128 SGPRs has 9 collector beats. With many VGPRs the collector finishes under the partition's restore. At a long latency a trap with many SGPRs and few VGPRs is set by the collector at about 9 (L + 14) cycles. A second credit would about halve that and needs two more 256-bit input registers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 34 25 25
-
-   * - L, cycles
-     - register file write port
-     - 128 credits, cycles
-     - 64 credits, cycles
-   * - 4
-     - free
-     - 1,178
-     - 1,273
-   * - 50
-     - free
-     - 1,224
-     - 1,641
-   * - 200
-     - free
-     - 1,617
-     - 2,841
-   * - 4
-     - busy three cycles in four
-     - 2,198
-     - 2,282
-   * - 200
-     - busy three cycles in four
-     - 2,394
-     - 3,850
-
-With 128 credits and the write port busy three cycles in four, ``mem_rsp_ready`` was held beyond the second-word cycle for 768 cycles at L = 4 and 213 cycles at L = 200. With 64 credits no partition holds it. The figures in the 64-credit column still include 3 cycles at the start of the restore in which the collector held the bus. With the collector's one-beat credit (below) each of these restores completes 4 cycles sooner and none holds ``mem_rsp_ready`` beyond the second-word cycle.
-
-The collector takes each beat into two input registers at the bus rate and has one credit (see the top's address generation), so its part of a restore moves one beat per memory round trip, about L + 14 cycles. A trap with 128 SGPRs has 9 collector beats. Without a credit the collector took one word every four cycles, and each of its beats held the shared bus, and with it every other stream, for several cycles beyond the second-word cycle. We measured restores with 128 SGPRs in the same way as above, with the register file write port free. Cycles held are the cycles in which ``mem_rsp_ready`` was low with a return waiting, outside a second-word cycle.
+We measured restores of one wave64 on SIMD 0, with no LDS, in a directed simulation of the top RTL. The memory took every read at once and returned it L cycles after the request, in order, and the register file write port was free unless the table says otherwise. Each figure is the number of cycles from the trap's acceptance at the pins to its ``trap_done_valid``. That directed bench was not kept in the repository, so no committed run reproduces these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 30 30
+   :widths: 40 20 20 20
 
-   * - L, cycles
-     - trap
-     - no collector credit: cycles, cycles held
-     - one collector credit: cycles, cycles held
-   * - 4
-     - 128 SGPRs, no VGPRs
-     - 244, 59
-     - 287, 0
-   * - 50
-     - 128 SGPRs, no VGPRs
-     - 290, 59
-     - 655, 0
-   * - 200
-     - 128 SGPRs, no VGPRs
-     - 440, 59
-     - 1,931, 0
-   * - 4
-     - 128 SGPRs, 128 VGPRs
-     - 1,337, 51
-     - 1,283, 0
-   * - 200
-     - 128 SGPRs, 128 VGPRs
-     - 2,905, 51
-     - 2,843, 0
+   * - restore
+     - L = 4
+     - L = 50
+     - L = 200
+   * - 128 VGPRs, no SGPRs
+     - 1,270
+     - 1,638
+     - 2,838
+   * - 128 VGPRs, no SGPRs, write port busy three cycles in four
+     - 2,281
+     - not measured
+     - 3,849
+   * - 128 SGPRs, no VGPRs
+     - 287
+     - 655
+     - 1,931
+   * - 128 SGPRs and 128 VGPRs
+     - 1,284
+     - not measured
+     - 2,844
 
-With many VGPRs the collector finishes under the partition's restore. At a long latency a trap with many SGPRs and few VGPRs is now set by the collector at about 9 (L + 14) cycles. A second credit would about halve that and needs two more 256-bit input registers. Restores of several SIMDs at once and LDS traffic were not measured.
+Restores of several SIMDs at once and LDS traffic were not measured.
 
 .. include:: partition.rst
 

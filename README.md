@@ -104,8 +104,8 @@ Known misses, besides the open items:
 - The eight skid buffers at the top's ports and port 2's restore skid have
   no distance or timing report behind them (runs/sizing.rst).
 - A restore is slower at long memory latency with one bank of credits:
-  about 2,841 cycles for 128 VGPRs at a read latency of 200 cycles, against
-  1,617 with two banks (document Specification, Restore time).
+  2,838 cycles for 128 VGPRs at a read latency of 200 cycles, against
+  1,270 at a latency of 4 (document Specification, Restore time).
 - In the second stepping a free-running save writes its first trap-buffer
   beat with 26 rows staged, since its first early read waits for a gap in
   the row writes; the 16-row start is shown by a save held at row 16

@@ -4,7 +4,8 @@ Record of the passes
 This record keeps the project status as it was written after each pass, up
 to the second pass's rebuild through its ECO stage (context_engine_final_5),
 together with the targets table of that time and the stage times measured
-on the machines used. The figures name their runs, which are listed in
+on the machines used, and the restore times before and after the restore
+credits were cut. The figures name their runs, which are listed in
 runs/runs.csv.
 
 Status after the second pass
@@ -232,3 +233,52 @@ and 4 (shift) on eight; the project's checks took about 40 minutes on
 three threads beside `signoff`, and CI 15 minutes on three threads. `signoff run` whole on context_engine_final_3 took 155 minutes on seven
 jobs (the command's own process near 18 GB; a 20 GB stage beside it ran
 the machine's 47 GB out of memory twice).
+
+Restore credits
+---------------
+
+Each partition first started a restore with 128 credits, two staging banks.
+A row could then arrive while both banks still held rows, so the partition
+kept `restore_ready` low and stopped the shared restore bus, and with it
+`mem_rsp_ready`, for every destination. The collector held the bus as well,
+for three cycles on each of its beats, because it writes its SRAM one
+64-bit entry a cycle. The fix gave each partition 64 credits, one bank, and
+gave the collector two input registers and a credit of one beat (Design
+review of the architecture, item 12). It costs restore time at long memory
+latency.
+
+The figures come from directed simulations of the top RTL that were not
+kept, so no committed run reproduces them. One wave64 was restored on SIMD
+0 with no LDS, the memory took every read at once and returned it L cycles
+after the request, and each figure counts the cycles from the trap's
+acceptance at the pins to its `trap_done_valid`. Held cycles are those in
+which `mem_rsp_ready` was low with a return waiting, outside a second-word
+cycle.
+
+| restore of 128 VGPRs, no SGPRs | L | 128 credits | 64 credits, no collector credit | 64 credits, one collector credit |
+|---|---|---|---|---|
+| write port free | 4 | 1,178 | 1,273 | 1,270 |
+| write port free | 50 | 1,224 | 1,641 | 1,638 |
+| write port free | 200 | 1,617 | 2,841 | 2,838 |
+| write port busy three cycles in four | 4 | 2,198, 768 held | 2,282 | 2,281 |
+| write port busy three cycles in four | 200 | 2,394, 213 held | 3,850 | 3,849 |
+
+| restore with 128 SGPRs, write port free | L | no collector credit | one collector credit |
+|---|---|---|---|
+| no VGPRs | 4 | 244, 59 held | 287, none held |
+| no VGPRs | 50 | 290, 59 held | 655, none held |
+| no VGPRs | 200 | 440, 59 held | 1,931, none held |
+| 128 VGPRs | 4 | 1,337, 51 held | 1,283, none held |
+| 128 VGPRs | 200 | 2,905, 51 held | 2,843, none held |
+
+With 64 credits no partition held `mem_rsp_ready`, and the 64-credit
+figures without the collector's credit still included the cycles in which
+the collector held the bus at the start of the restore. The collector's
+credit was first recorded as saving 4 cycles on each of those restores. A
+later measurement of the same restores gave the last column of the first
+table: 3 cycles sooner with the write port free and 1 cycle sooner with it
+busy three cycles in four. That measurement also gave 1,284 and 2,844
+cycles for 128 SGPRs with 128 VGPRs, one cycle more than the figures above,
+and the difference was not traced. The specification (Restore time) gives
+the later figures. Restores of several SIMDs at once and LDS traffic were
+not measured.
