@@ -199,7 +199,7 @@ Each check was seen to fail on a bad input, by editing a copy of the bench: the 
 
 The checks added for write completion, ring flow control and restore credits were seen to fail as follows. A9, the save image compared at completion and the check that no read passes a queued write all fired in ``write_order`` on the RTL before ``mem_wr_done`` was used (see below). On that RTL the 64-row limit of the memory model fired in ``backpressure`` at 65 rows ahead, and A10 fired in every run with a restore, with a return held for 127 cycles in the last phase of ``backpressure``. A11 fired when ``simd_slice_tb`` was run with ``+credits=128``, a start of two banks. The ring master's S11 check fired on ``ring_overrun``. The S13 check fired on a scratch copy of the memory model that sent one extra ``mem_wr_done`` pulse.
 
-A8 restates the save-issue decision of the specification (section Save) at the pins. The interface specification gives only the return-to-read limit, so the wording of A8 has been proposed for it. The second stepping adds a stall term to the decision, so its bench patch must add that term to A8.
+A8 restates the save-issue decision of the specification (section Save) at the pins, as the interface specification (Register file port, Read) states it. The second stepping adds a stall term to the decision, so its bench patch must add that term to A8.
 
 Runs
 ====
@@ -453,7 +453,6 @@ Misses and weaknesses
 - A3 is made only where the bench can show that nothing else holds the read. It applies over a hundred times in ``drain`` and a few times in ``tag_error`` and ``random``. The worst latency seen is five cycles.
 - The writeback side of A1 is reached for the saving wave only through a return sent ahead of its write, which breaks sender rule S2 on purpose in ``drain``. Legal traffic cannot reach it, because the table holds the read longer. Other waves' writebacks to the same VGPR number are not collisions, and whether they hold the read is left to the design.
 - In legal traffic a save always meets the first VGPR of a load entry first, so the entry's count field cannot change a save. A match that wrongly depends on the count is shown by A8, but a count field read too small is not.
-- A8 and the hold of the completion fields between pulses go beyond the interface specification as written, which states only the return-to-read limit and leaves the fields undefined between pulses. Both follow the RTL and the specification's save-issue decision, and the interface specification is to state them.
 - A8 counts a staging bank as free only once the channel has accepted its rows, so from row 128 on it times reads only where the channel has kept up with the saves.
 - The first read of a save is not timed against the cycle that the interface specification gives for it. A save held before its first read shows only as a hang, through the watchdog.
 - At most 8,228 ``mem_wr`` beats can be outstanding (see Completion cycle and the counts of write beats), so the limit of 65,535 in sender rule S13 is never approached. No save is given a target of exactly 0 modulo 2^16.
