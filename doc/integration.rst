@@ -253,7 +253,7 @@ The SDCs set every port's outside share as an input or output delay against the 
      - 0
      - 9.52 ns
 
-In shift every port has 5 ns (half the 10 ns period) outside and a min delay of 0, on ``ring_clk`` for the ring ports and chain 16 and on ``core_clk`` for the rest.
+In shift every port has 5 ns (half the 10 ns period) outside and a min delay of 0, on ``ring_clk`` for the ring ports and chain 16 and on ``core_clk`` for the rest. ``scan_en`` is not held in shift, so its path to every scan flop's scan enable and every clock gate's test enable is timed against that budget, and so are the capture paths at 10 ns. The partition's views carry no arc on ``scan_en``, so the top's sign-off times it to the top's own loads and the partition's sign-off from its pin, each with the full 5 ns, and only the flat timing in shift times the path from the top's port into the partitions.
 
 The min input and output delays of 0 are what the hold side rests on. An input may change at the engine's mean clock edge and not before, so the far register's clock to output and wire must cover any lead of its clock over the engine's mean. An output changes no earlier than the engine's mean edge, so a far register whose clock arrives later than that mean loses the difference from its own hold margin. Hold repair holds the port registers to these terms at FF, with the 8 ps uncertainty and the OCV above, which is why the input ports carry hold buffers.
 

@@ -180,7 +180,7 @@ Clocks and modes
 
 Timing is closed at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 5% OCV and an uncertainty of 27 ps for setup and 8 ps for hold in both modes.
 
-There are two modes. In ``func`` the scan enable is 0. In ``shift`` ``scan_en`` is 1 and both clocks run at 10 ns. The partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has 17. Chain 4i + j carries a top segment followed by chain j of partition i, and chain 16 holds the ``ring_clk`` flops, so no chain mixes the clock domains. Scan outputs are tied low in RTL until insertion. Clock gates are ICGs with SE on ``scan_en``, used where one enable is shared by 32 or more flops. There are no asynchronous resets, because the ASAP7 scan flops have none, and data registers that need no reset have none.
+There are two modes. In ``func`` the scan enable is 0. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1 while the chains shift and 0 in a capture cycle, so its constraints leave it free and time it from its port like any other input. The partition has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top has 17. Chain 4i + j carries a top segment followed by chain j of partition i, and chain 16 holds the ``ring_clk`` flops, so no chain mixes the clock domains. Scan outputs are tied low in RTL until insertion. Clock gates are ICGs with SE on ``scan_en``, used where one enable is shared by 32 or more flops. There are no asynchronous resets, because the ASAP7 scan flops have none, and data registers that need no reset have none.
 
 Resets
 ======
