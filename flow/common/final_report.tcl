@@ -16,7 +16,7 @@ foreach corner {ss ff} {
 }
 
 # CONSTRAINTS OF THE MODE
-# Read as sign-off reads them: scan_en held by its case, the tree built.
+# Read as sign-off reads them, with the tree built.
 # The SPEF is read again after them, since loads set later are timed wrongly
 # until it is.
 set ::clock_tree_built 1

@@ -170,7 +170,7 @@ it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants at both levels, early sign-off of both levels, the partition's flow through placement with its floorplan and scan checks, the four-state reset check and the size check |
+| `make ci` | the test command that CI runs: sign-off of lock, design, bench, coverage and mutants at both levels, and of lock, design and bench at both levels of the second stepping, early sign-off of both levels, the partition's flow through placement with its floorplan and scan checks, the four-state reset check and the size check |
 | `make top-units` | the top's cells and flops for each unit and skid buffer, from a synthesis that keeps them apart (runs/sizing.rst) |
 | `make model` | the Murphi models of the notification order and the save-issue pipeline, in both revisions (outside CI, about four and a half minutes) |
 | `make eco-rtl`, `make eco-signoff-function`, `make eco-bench-base` | the second stepping's copy of `rtl/` and `tb/` with its patch, its sign-off function checks at both levels, and its bench on the frozen RTL |
@@ -179,8 +179,9 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make slice`, `make top` | the flow of each level through placement, one checkpoint a stage, under `build/` |
 | `make slice-cts slice-route slice-eco slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), the ECO stage on the extracted routing with fill, GDS, final reports and its views for the top |
 | `make top-cts top-groute top-route top-eco top-gds top-final` | the same for the top, on the routed partition's views, with its global route (repairs, global routing and the gate for detailed routing) a stage of its own |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's checks |
-| `make checks` | the project's own checks: scan shift through every chain, flat timing across the levels, utilization, SLVT share, channel widths and clock arrival at the partition boundary |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, `signoff run` at both levels of each, and the project's checks |
+| `make top-stepping-b`, `make stepping-b-signoff` | the base top streamed again with the second stepping's partition into `build/context_engine_stepping_b`, and sign-off of the second stepping at both levels |
+| `make checks` | the project's own checks: scan shift through every chain (in the second stepping too), the second stepping's cells added and moved and frozen parts, flat timing across the levels, utilization, SLVT share, channel widths and clock arrival at the partition boundary |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) into `build/handoff/`, from the routed databases in `SLICE_BUILD` and `TOP_BUILD`, and with `REVISION=eco` the second stepping's views into `build/handoff/eco/` (doc/integration.rst) |
 
 `THREADS` sets the thread count of every run (8 by default); results repeat
