@@ -377,3 +377,49 @@ checks failed                   4           0
 
 The picture ``runs/simd_slice_routed.png`` is the final report's picture of
 run 6, reduced to 700 pixels.
+
+Run 8: rebuilt from a clean checkout, scan_en timed in shift
+============================================================
+
+The shift constraints of both levels had held ``scan_en`` at 1, and the
+flow's own constraints set a false path on its setup, so its path from the
+port to the scan enables and clock gate test enables was timed in no mode.
+The shift constraints now leave it free with the 5 ns port budget. The
+flow's constraints changed only in a comment, which still reruns every
+stage, so the partition was rebuilt from an empty ``build/`` with
+``make slice-views THREADS=8`` (synthesis to views in 54 minutes: route 26,
+ECO stage 19). The database repeats run 6 exactly: 30,686 cells routed,
+30,701 after the ECO stage, the same final figures in func, and views byte
+for byte equal before and after the final reports were run again.
+
+The shift report now ends on ``scan_en``::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_rf_adapter.rf_wr_data[0]_reg
+         5000.0 5264.9 ^ input external delay
+              50.7    3.7 8069.7 ^ u_rf_adapter.rf_wr_data[0]_reg/SE (SDFHx1_ASAP7_75t_L)
+
+The net reaches its 4,073 scan flops through 52 repair buffers in series,
+2.8 ns from the port, because the flow does not time it. That leaves 2.1 ns
+of the 5 ns budget at SS.
+
+========================  ===========  ===========  ===========  ===========
+shift mode, sign-off      setup SS     setup FF     hold SS      hold FF
+========================  ===========  ===========  ===========  ===========
+run 6, scan_en held at 1  +4.612 ns    +4.778 ns    +0.035 ns    +0.013 ns
+run 8, scan_en free       +2.100 ns    +3.462 ns    +0.022 ns    +0.008 ns
+========================  ===========  ===========  ===========  ===========
+
+(run 6's row is its final report; its sign-off did not list the mode's
+figures.) With ``scan_en`` free every register lies on a port path in shift,
+so the clocks check holds all 4,073 to the shift window of 0.5 ns (the
+worst is 29.9 ps from the mean at SS). Hold in shift is now the functional
+hold, since the capture paths are timed at the same edges. The sign-off
+run first failed only its record check (one exception fewer, 24,162 timed
+endpoints against 20,080) and, run again with ``--record``, gave::
+
+    SIGNOFF PASS simd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition's views have no arc on ``scan_en``, since they are written
+in the functional mode, so the top's sign-off times the net only to its own
+loads.
