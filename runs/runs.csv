@@ -91,3 +91,4 @@ simd_slice_stepping_b_2,simd_slice,second stepping's layout ECO to its own extra
 simd_slice_stepping_b_3,simd_slice,second stepping's layout ECO with GDS; sign-off run (SIGNOFF FAIL: record; PASS with --record),38.7,0.0,8.1,0,0,3870
 simd_slice_stepping_b_4,simd_slice,second stepping's layout ECO rebuilt with its DRC report named; GDS and sign-off run (SIGNOFF PASS),38.7,0.0,8.1,0,0,3870
 simd_slice_route_8,simd_slice,"route_6 rebuilt from a clean checkout (same database); sign-off with scan_en free in shift: SIGNOFF PASS, shift setup +2.100 ns at SS on scan_en",40.4,0.0,8.0,0,0,3866
+simd_slice_stepping_b_5,simd_slice,"second stepping layout ECO on simd_slice_route_8 (repeats run 4); sign-off with scan_en free in shift: SIGNOFF PASS",38.7,0.0,8.1,0,0,3870

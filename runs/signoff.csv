@@ -32,11 +32,11 @@ simd_slice-eco,cells_moved_pct,0
 simd_slice-eco,core_area_um2,19686.1
 simd_slice-eco,die_area_um2,20361.4
 simd_slice-eco,excepted_endpoints,0
-simd_slice-eco,exceptions,2
+simd_slice-eco,exceptions,1
 simd_slice-eco,hold_slack_ns,0.008114
 simd_slice-eco,period_ns,0.909
 simd_slice-eco,power_mw,35.9718
 simd_slice-eco,setup_slack_ns,0.038746
 simd_slice-eco,synth_cells,23238
-simd_slice-eco,timed_endpoints,20088
+simd_slice-eco,timed_endpoints,24172
 simd_slice-eco,wire_length_um,327886
