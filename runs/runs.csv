@@ -92,3 +92,7 @@ simd_slice_stepping_b_3,simd_slice,second stepping's layout ECO with GDS; sign-o
 simd_slice_stepping_b_4,simd_slice,second stepping's layout ECO rebuilt with its DRC report named; GDS and sign-off run (SIGNOFF PASS),38.7,0.0,8.1,0,0,3870
 simd_slice_route_8,simd_slice,"route_6 rebuilt from a clean checkout (same database); sign-off with scan_en free in shift: SIGNOFF PASS, shift setup +2.100 ns at SS on scan_en",40.4,0.0,8.0,0,0,3866
 simd_slice_stepping_b_5,simd_slice,"second stepping layout ECO on simd_slice_route_8 (repeats run 4); sign-off with scan_en free in shift: SIGNOFF PASS",38.7,0.0,8.1,0,0,3870
+context_engine_cts_17,context_engine,"tree stage of the committed flow (wide leaves cut: 175 driver copies) on the placement rebuilt from a clean checkout",-23.9,-191.6,-33.9,not run,not run,11025
+context_engine_route_14,context_engine,"global route stage and detailed route on cts_17 (figures of the global route stage)",-26.5,-885.9,-5.6,0,0,11706
+context_engine_eco_13,context_engine,"ECO stage on route_14 (the stage's closing figures; clock pins within 56.5 ps at TT; 6 pins over the slew limit at SS)",-14.5,-1965.6,-3.5,0,0,not recorded
+context_engine_final_7,context_engine,"GDS and final reports of eco_13 (port registers 31.0 ps at SS; shift setup +2736.7 ps with scan_en free)",-14.4,-1782.9,-3.5,0,0,11697
