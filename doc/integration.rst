@@ -6,7 +6,7 @@ The engine reaches the chip as one hard block, ``context_engine``, which holds f
 
 These notes give what the chip's top-level owner needs to place, connect, clock, power and time the block. Port behaviour is in the interface specification, and the plan behind the figures below is in the specification (sections Floorplan, Port budgets, Clocking and Power grid and IR drop). Every measured figure names the run that gave it. The runs are listed in ``runs/runs.csv`` and described in the run records under ``runs/``.
 
-The partition is signed off (```signoff``` gave SIGNOFF PASS on run simd_slice_route_6). The top is not signed off. Its last whole sign-off run (context_engine_final_3) failed on setup, hold, clock and slew checks, and its later database (context_engine_final_5) has not been through ```signoff``` yet. The open items are listed under Known misses.
+The partition is signed off (```signoff``` gave SIGNOFF PASS on run simd_slice_route_8, the same database as simd_slice_route_6). The top is not signed off. On its latest database (context_engine_final_7) setup at the register file inputs, hold at FF and the slew of six pins at SS are open. The open items are listed under Known misses.
 
 Hand-off views
 ==============
@@ -167,22 +167,22 @@ Port budgets count from the mean clock arrival at the registers of the level bei
      - measured (run)
    * - top register mean after ``core_clk``, SS and FF
      - to be measured
-     - 714.5 ps and 453.2 ps, spread 54.5 ps at SS (context_engine_final_5, final report)
+     - 700.0 ps and 443.2 ps, spread 89.7 ps at SS (context_engine_final_7, final report)
    * - top port registers about the top's mean
      - within 30 ps
-     - 25.1 ps at SS, 24.5 ps at FF (context_engine_final_5, final report). ``signoff`` read 47.8 ps at SS against its own bound of 45.45 ps on context_engine_final_3
+     - 31.0 ps at SS, 27.1 ps at FF (context_engine_final_7, final report)
    * - partition insertion, clock pin to its registers' mean, SS and FF
      - 150 ps target
-     - 196.9 ps and 124.5 ps without a driver on the pin (simd_slice_route_6, ``views/simd_slice_*.insertion``), 243.6 ps at SS with the BUFx2 of its SDC (simd_slice_route_6, ``signoff``)
+     - 196.9 ps and 124.5 ps without a driver on the pin (simd_slice_route_8, ``views/simd_slice_*.insertion``), 243.6 ps at SS with the BUFx2 of its SDC (simd_slice_route_8, ``signoff``)
    * - partition port registers about their mean
      - within 30 ps
-     - -8.0 to +25.0 ps at SS (simd_slice_route_6, ``make check-clock-slice``)
+     - -8.0 to +25.0 ps at SS (simd_slice_route_8, ``make check-clock-slice``)
    * - partitions' registers about the top's mean
      - within 30 ps
-     - -6.1 to +4.6 ps at SS, -7.2 to +0.1 ps at FF (context_engine_final_3, ``make check-clock-top``), not yet measured on context_engine_final_5
+     - -11.4 to +10.9 ps at SS, -9.3 to +11.1 ps at FF (context_engine_final_7, ``make check-clock-top``)
    * - clock pin slew at TT
      - 60 ps
-     - 16 pins over, worst 73.5 ps (context_engine_eco_11)
+     - none over, worst 56.5 ps (context_engine_eco_13, the ECO stage's closing extraction)
 
 The top's tree brings each partition's clock pin in early by the partition's insertion, with a pad buffer in front of any pin that still arrives early after routing. Nothing outside the top connects to a partition's clock pin.
 
@@ -259,7 +259,7 @@ The min input and output delays of 0 are what the hold side rests on. An input m
 
 The partition's budgets follow from the top's floorplan (specification, Port budgets): 610 ps in and out for ``rf_`` (the top's 590 ps and 20 ps for its buffer strip) and 455 ps for every north pin, with min delays of 0. They concern the chip only through flat timing, where the top's ``rf`` pins lead straight to the partitions' port flops.
 
-On the latest top (context_engine_final_5, final report) the worst input port path misses setup by 17.2 ps (register file read data into partition 1). On context_engine_final_3, ``signoff`` read -56.7 ps on the trap inputs into the trap skid.
+On the latest top (context_engine_final_7, final report) the worst input port path misses setup by 14.4 ps (register file read data into partition 0), and flat timing across both levels puts it at -28.4 ps.
 
 Power
 =====
@@ -345,7 +345,7 @@ Two revisions are delivered, the base revision and the second stepping. They sha
 Base revision
 -------------
 
-The base revision's views come from the partition of run simd_slice_route_6 and the top of run context_engine_final_5. To rebuild it from a clean checkout:
+The base revision's views come from the partition of run simd_slice_route_8 and the top of run context_engine_final_7. To rebuild it from a clean checkout:
 
 #. ``make slice-views``: the partition through its tree, route, ECO stage, GDS, final reports and views.
 #. ``make top-final``: the top on those views, through its GDS and final reports.
@@ -376,7 +376,7 @@ Its RTL and bench are ``eco/stepping_b.patch``, which ``make eco-rtl`` applies t
 
    make handoff REVISION=eco SLICE_BUILD=build/simd_slice_stepping_b
 
-which writes them into ``build/handoff/eco/``. ``TOP_BUILD`` stays the base top, since the top is frozen. The top's GDS is streamed again with the ECO partition's GDS, and the top's timing views are written again with the ECO partition's views. Its netlist, SPEF, abstract and SDCs are those of the base top.
+which writes them into ``build/handoff/eco/`` (15 minutes on three threads for simd_slice_stepping_b_5 with context_engine_final_7). ``TOP_BUILD`` stays the base top, since the top is frozen. The top's GDS is streamed again with the ECO partition's GDS, and the top's timing views are written again with the ECO partition's views. Its netlist, SPEF, abstract and SDCs are those of the base top.
 
 Known misses
 ============
@@ -392,36 +392,24 @@ Each miss stands in the README's known misses or in ``signoff/pending`` (its key
      - run
      - listed as
    * - top setup at SS, func
-     - -56.7 ps, 2,286 of 29,794 endpoints, trap inputs into the trap skid through hold cells and register file read data into partition 3 (``signoff``). On the rebuilt top -37.8 ps, register to register (final report)
-     - context_engine_final_3, context_engine_final_5
+     - -14.4 ps, 270 of 29,794 endpoints (``signoff``), the write arbiter's flushed beat count into trap control and the register file read data into partition 0
+     - context_engine_final_7
      - ``context_engine:slack``, ``top_backend``
-   * - top hold at FF
-     - -2.6 ps, 5 endpoints, partition 1's save data into port 1's save skid (``signoff``). On the rebuilt top -0.9 ps, partition 2's save data (final report)
-     - context_engine_final_3, context_engine_final_5
+   * - top hold at FF, func and shift
+     - -3.6 ps, 46 endpoints (``signoff``), the register file read data into partition 1 and partition 2's save data into port 2's save skid
+     - context_engine_final_7
      - ``context_engine:slack``
-   * - top port registers about the mean
-     - 47.8 ps at SS against ``signoff``'s 45.45 ps (28 of 2,837 over). On the rebuilt top 25.1 ps (final report)
-     - context_engine_final_3, context_engine_final_5
-     - ``context_engine:clocks``
-   * - top clock pin slew at TT
-     - 16 of 12,870 pins over 60 ps, worst 70.9 ps (``signoff``) and 73.5 ps (the ECO stage's extraction)
-     - context_engine_final_3, context_engine_eco_11
-     - ``context_engine:clocks``
    * - top slew at SS
-     - 11 pins over 320 ps at SS, 6 at TT and FF, worst 428.5 ps (``signoff``). On the rebuilt top none at any corner (the ECO stage's closing extraction)
-     - context_engine_final_3, context_engine_eco_11
+     - six pins over 320 ps, worst 339.0 ps (``signoff``, both modes)
+     - context_engine_final_7
      - ``context_engine:electrical``
-   * - top sign-off record
-     - no row for the top in ``runs/signoff.csv`` until it signs off, since the whole runs so far were taken without ``--record``
-     - context_engine_final_1, context_engine_final_3
-     - ``context_engine:record``
-   * - flat timing across both levels, func
-     - setup -56.6 ps at SS (-53.4 ps across the boundary, ``rf3_rd_data`` into partition 3), hold -10.0 ps at FF (the partitions' save data into the top's save skids). Shift passes.
-     - context_engine_final_3 with simd_slice_route_6
-     - ``flat_timing_func``
+   * - flat timing across both levels
+     - func: setup -28.4 ps at SS (``rf0_rd_data`` into partition 0), hold -13.6 ps at FF (``rf1_rd_data`` into partition 1). Shift: the same hold, setup +406.0 ps
+     - context_engine_final_7 with simd_slice_route_8
+     - ``flat_timing_func``, ``flat_timing_shift``
    * - partition clock insertion
      - 243.6 ps against 150 ps (196.9 ps without the SDC's driver)
-     - simd_slice_route_6
+     - simd_slice_route_8
      - ``clock_boundary_simd_slice``
    * - top's own size
      - 36,963 logic cells and 12,870 flops against 17,000 and 7,000 planned, with a 90 um north band against 40 um
