@@ -9,7 +9,7 @@ reverse. It is built in ASAP7 at 1.1 GHz as a top level, `context_engine`,
 with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 21 SRAM macros in all.
 
-![context_engine after detailed routing and its ECO stage, signals on M2 to M7 (context_engine_final_5, whose layout context_engine_final_6 repeats; picture by the final report stage)](runs/context_engine_routed.png)
+![context_engine after detailed routing and its ECO stage, signals on M2 to M7 (context_engine_final_7; picture by the final report stage)](runs/context_engine_routed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), with the
 interface in `doc/interface.rst`, the review of the plan in
@@ -18,16 +18,19 @@ interface in `doc/interface.rst`, the review of the plan in
 run are in `runs/` (runs/runs.csv lists them, runs/history.md keeps the
 status as it stood after each earlier pass).
 
-**The design is not signed off.** The partition gives SIGNOFF PASS
-(simd_slice_route_6). The top does not: setup and hold at the input ports
-and a few long register paths, and the clock pin slew at TT, are open
-(context_engine_final_6, `signoff/pending`). `signoff run` whole on
-context_engine_final_6 with `--record` (both modes, every corner, eight
-jobs) gave SIGNOFF OPEN: 27 checks passed, among them drc, lvs, routing,
-grid, ir, power, electrical, macros, crossings, levels and goals, and slack
-(setup -37.8 ps at SS on 1,230 endpoints, hold -0.9 ps at FF on 4) and
-clocks (16 clock pins up to 73.5 ps at TT) are open. Release 1.0 is not
-declared.
+**The design is not signed off.** Both levels were rebuilt from a clean
+checkout with the shift mode timing `scan_en` from its port. The partition
+gives SIGNOFF PASS (simd_slice_route_8, the same database as
+simd_slice_route_6), and so does the second stepping's partition
+(simd_slice_stepping_b_5). The top does not: setup at the register file
+input ports, hold at FF and six pins over the slew limit at SS are open
+(context_engine_final_7, `signoff/pending`). In `signoff run` whole on
+context_engine_final_7, lock, size, design, bench, structure, coverage,
+equiv, gatesim, rtl, mutants, crossings, placement, lvs, grid, power, drc,
+parasitics and corners pass, slack is open and electrical fails on the six
+pins, which were put on the pending list only after the run had started
+(runs/context_engine_backend.rst). The top of the second stepping has not
+been through `signoff` yet. Release 1.0 is not declared.
 
 ## Targets and measured results
 
@@ -37,21 +40,23 @@ run that gave them. `signoff` figures of the partition are in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.1 ps at SS and +8.0 ps at FF; `signoff` slack passes | simd_slice_route_6 |
-| core clock, top | as above | setup -37.8 ps at SS (836 endpoints: register file read data into the partitions at -18 to -21 ps, two long band paths at -37.8 and -24.1 ps), hold -0.9 ps at FF (4 endpoints), final report | context_engine_final_6 |
-| flat timing across both levels | as above | func: setup -38.2 ps at SS, hold -9.1 ps at FF; shift passes | context_engine_final_6 with simd_slice_route_6, `make checks` |
-| routing | no overflow, no DRC, signals on M2 to M7 at the top | both levels: overflow 0, 0 DRC, 0 antenna violations; `signoff` drc, lvs and routing pass at both levels | simd_slice_route_6, context_engine_final_3 |
-| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps (196.9 ps without the SDC's driving cell); port registers -8.0 to +25.0 ps | simd_slice_route_6, runs/simd_slice_clock.rst |
-| top clock tree | port registers within 30 ps of the register mean, clock pins within 60 ps slew at TT | port registers within 25.1 ps at SS and 24.5 ps at FF; register mean 714.5 ps at SS; 16 clock pins at up to 73.5 ps at TT | context_engine_final_6, runs/context_engine_clock.rst |
-| max slew | 320 ps | no pin over at SS, TT or FF at either level | simd_slice_route_6, context_engine_final_6 (final report) |
+| core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.6 ps at SS and +8.0 ps at FF; `signoff` slack passes | simd_slice_route_8 |
+| scan shift, partition | 10 ns, every port 5 ns outside, `scan_en` timed from its port | setup +2,100 ps at SS (`scan_en` to the scan enables), hold as in func; `signoff` slack passes | simd_slice_route_8 |
+| core clock, top | as above | setup -14.4 ps at SS (TNS -1,782.9 ps, register file read data into partition 0), hold -3.5 ps at FF, final report | context_engine_final_7 |
+| scan shift, top | as for the partition | setup +2,736.7 ps at SS, hold as in func, final report | context_engine_final_7 |
+| flat timing across both levels | as above | func: setup -28.4 ps at SS, hold -13.6 ps at FF; shift: setup +406.0 ps at SS (`scan_en` from the top's port into partition 3), hold as in func | context_engine_final_7 with simd_slice_route_8, `make checks` |
+| routing | no overflow, no DRC, signals on M2 to M7 at the top | both levels: overflow 0, 0 DRC, 0 antenna violations; `signoff` drc, lvs and routing pass at both levels | simd_slice_route_8, context_engine_final_3 |
+| partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps (196.9 ps without the SDC's driving cell); port registers -8.0 to +25.0 ps | simd_slice_route_8, runs/simd_slice_clock.rst |
+| top clock tree | port registers within 30 ps of the register mean, clock pins within 60 ps slew at TT | port registers within 31.0 ps at SS and 27.1 ps at FF; register mean 700.0 ps at SS; clock pins within 56.5 ps at TT | context_engine_final_7 (final report and ECO stage), runs/context_engine_clock.rst |
+| max slew | 320 ps | partition: no pin over at SS, TT or FF; top: six pins over at SS, up to 339.0 ps | simd_slice_route_8, context_engine_final_7 (final report) |
 | code coverage | 90% of lines and branches at each level | top 99.5% of lines and 99.5% of branches; partition 100% of both | `make ci` |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles (second stepping 1,089) | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles (second stepping 6) | `make model`, bench assertion |
-| partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage | simd_slice_route_6 |
+| partition cells | about 23,000 | 22,767 synthesized, 30,701 after routing and the ECO stage | simd_slice_route_8 |
 | top's own cells | about 37,000 from the frozen RTL (first plan 17,000), at most 1.5 times that | 36,963 logic cells, 12,870 flops | `make ci` size check, runs/sizing.rst |
 | outline | partition at most 20,400 um2, top at most 203,000 um2 | 20,361 um2 and 202,963 um2 | simd_slice_route_6, context_engine_final_3 (`signoff`) |
-| partition utilization | 52% | 51.58% | simd_slice_route_6, `make checks` |
-| SLVT share | at most 32% of cells | 5.36% (partition), 4.1% (top) | simd_slice_route_6, context_engine_final_6 |
+| partition utilization | 52% | 51.58% | simd_slice_route_8, `make checks` |
+| SLVT share | at most 32% of cells | 5.36% (partition), 5.93% (top) | simd_slice_route_8, context_engine_final_7, `make checks` |
 | static IR drop | 1% partition, 2% top | 0.72% in the partition; 1.97% (VDD) and 1.82% (VSS) at the top | simd_slice_route_6, context_engine_final_3 (`signoff`) |
 | DRC, LVS | clean | `signoff` drc and lvs pass at both levels (lvs traces metal to cell pins, as the kit has no LVS deck) | simd_slice_route_6, context_engine_final_3 |
 
@@ -63,36 +68,39 @@ Closed:
   that checks each save's completion at its exact cycle, completions with
   nothing outstanding and the wrap of the 16-bit write counts
   (doc/verification.rst); coverage and mutants pass in CI.
-- The partition, routed and signed off (SIGNOFF PASS, simd_slice_route_6);
-  scan shift, utilization and the figures pass on it.
-- The top, routed clean through its ECO stage (context_engine_final_6); of
-  `signoff`'s checks, drc, lvs, routing, macros, grid, ir, power,
-  crossings, levels, equivalence, gate-level simulation and the function
-  checks pass (context_engine_final_3 and context_engine_final_6); scan
-  shift through all 17 chains, the figures, the top's clock boundary and
-  flat timing in shift pass.
+- The partition, routed and signed off in both modes, with `scan_en`
+  timed in shift (SIGNOFF PASS, simd_slice_route_8); scan shift,
+  utilization and the figures pass on it.
+- The top, routed clean through its ECO stage (context_engine_final_7);
+  scan shift through all 17 chains, the figures and the top's clock
+  boundary pass on it, and so do `signoff`'s drc, lvs, grid, power,
+  crossings, equivalence, gate-level simulation and function checks.
 - The top's planned size, corrected from the frozen RTL (runs/sizing.rst).
 - The hand-off views (`make handoff`) and the integration notes.
 - The second stepping's RTL, model and bench as a patch, with its function
-  sign-off at both levels (document Second stepping).
+  sign-off at both levels (document Second stepping), and its partition's
+  layout ECO signed off (SIGNOFF PASS, simd_slice_stepping_b_5: 35 cells
+  added, none moved); scan shift passes through its chains alone and in
+  the top. `make signoff` builds and signs off both levels of it, and CI
+  runs lock, design and bench of both.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup at SS (-37.8 ps) and hold at FF (-0.9 ps; -9.1 ps in flat
-  timing). Most misses are input port paths. The top's 712 ps clock
-  insertion costs each input window about 10% under the 5% OCV, and three
-  attempts at the tree stage did not shorten it
-  (runs/context_engine_clock.rst, document Specification, Top clock
-  distribution).
-- 16 of the top's 12,870 register clock pins over 60 ps slew at TT, at the
-  far ends of leaves that the tree builder spread up to 145 um; the tree
-  stage now cuts such leaves (runs/context_engine_clock.rst, Wide leaves),
-  and the top has not yet been routed again with it.
+- Top setup at SS (-14.4 ps; -28.4 ps in flat timing), all at the
+  register file read data into the partitions, and hold at FF (-3.5 ps;
+  -13.6 ps in flat timing, which the shift mode now shares since it times
+  the capture paths). The top's 700 ps clock insertion costs each input
+  window about 10% under the 5% OCV, and three attempts at the tree stage
+  did not shorten it (runs/context_engine_clock.rst, document
+  Specification, Top clock distribution).
+- Six pins over the 320 ps slew limit at SS at the top, up to 339.0 ps.
 - The partition's insertion, 243.6 ps against 150 ps; three attempts at
   the tree stage reached 219.1 ps (runs/simd_slice_clock.rst).
-- The second stepping at the top: the partition's layout ECO gives SIGNOFF
-  PASS (35 cells added, none moved; runs/simd_slice_stepping_b.rst), and
-  the top has not yet been run on the ECO partition's views. Release 1.0.
+- The second stepping at the top: `make top-stepping-b` has streamed the
+  base top with the ECO partition (build/context_engine_stepping_b), and
+  `signoff run signoff/context_engine_eco.toml` has not been run on it,
+  since it cannot run beside the base top's sign-off within the machine's
+  memory. Release 1.0.
 
 Known misses, besides the open items:
 
@@ -106,6 +114,10 @@ Known misses, besides the open items:
 - A restore is slower at long memory latency with one bank of credits:
   2,838 cycles for 128 VGPRs at a read latency of 200 cycles, against
   1,270 at a latency of 4 (document Specification, Restore time).
+- The flow does not time `scan_en` (its setup is a false path there), so
+  repair drives it through buffers in series: 52 in the partition, 2.8 ns
+  from its pin. Flat timing in shift leaves 406.0 ps of its 5 ns budget
+  from the top's port into partition 3 (context_engine_final_7).
 - In the second stepping a free-running save writes its first trap-buffer
   beat with 26 rows staged, since its first early read waits for a gap in
   the row writes; the 16-row start is shown by a save held at row 16
@@ -151,12 +163,14 @@ own sign-off configurations (`signoff/simd_slice_eco.toml`,
 `signoff/context_engine_eco.toml`). Its `workload` run measures
 `vgpr_save_cycles` of 1,089 against the base revision's 1,102, and lock,
 design, bench, coverage and mutants pass at both levels. Its layout is a stage
-on the routed partition of simd_slice_route_6 (`make slice-stepping-b`,
-simd_slice_stepping_b_4): 35 cells added, none moved, 66 nets routed again
+on the routed partition of simd_slice_route_8 (`make slice-stepping-b`,
+simd_slice_stepping_b_5): 35 cells added, none moved, 66 nets routed again
 and 0 DRC, setup +38.7 ps and hold +8.1 ps at FF in the final report, and
 `signoff run signoff/simd_slice_eco.toml` gives SIGNOFF PASS, its equivalence
 check proving the result equal to the resynthesized second stepping
-(runs/simd_slice_stepping_b.rst). The top has not been run with it yet.
+(runs/simd_slice_stepping_b.rst). The top of the second stepping is the base
+top streamed with that partition (`make top-stepping-b`), and its sign-off
+has not been run yet.
 
 ## Tools
 
@@ -185,12 +199,14 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) into `build/handoff/`, from the routed databases in `SLICE_BUILD` and `TOP_BUILD`, and with `REVISION=eco` the second stepping's views into `build/handoff/eco/` (doc/integration.rst) |
 
 `THREADS` sets the thread count of every run (8 by default); results repeat
-exactly at a fixed count. On the machine of context_engine_final_6, the
-top's tree stage took 11 to 17 minutes on four to six threads, its global
-route stage 33 on six, its detailed route stage 32 on twelve (peak
-17.1 GB), its ECO stage 40 on twelve (peak 20.5 GB), GDS 1 minute and its
-final reports 13 (func) and 4 (shift). `signoff run` whole on the top takes
-about 2 h 35 min on seven jobs with the command's own process near 18 GB,
-and a 20 GB stage beside it runs the machine's 47 GB out of memory. The
-project's checks took 40 minutes on three threads and CI 15 minutes on
-three threads. Earlier stage times are in runs/history.md.
+exactly at a fixed count. From an empty `build/` on ten threads, the
+partition takes 54 minutes to its views (route 26, ECO stage 19) and the
+top 2 h 20 min to its final reports (tree 11 minutes, global route stage
+33, detailed route 38, ECO stage 53 with a peak near 20.5 GB, final reports
+13 and 4), for simd_slice_route_8 and context_engine_final_7. The second
+stepping's layout ECO took 44 minutes on two threads. `signoff run` whole
+takes about 15 minutes on the partition on three jobs and over two hours
+on the top on ten jobs, whose command process needs about 18 GB, so the two top
+configurations are run one after the other. The project's checks took
+40 minutes on three threads beside it, and CI 14 minutes on four threads.
+Earlier stage times are in runs/history.md.
