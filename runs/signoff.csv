@@ -1,18 +1,18 @@
 name,figure,value
 context_engine,bench_vgpr_save_cycles,1102
-context_engine,cell_area_um2,11707.7
+context_engine,cell_area_um2,11697.3
 context_engine,core_area_um2,200270
 context_engine,die_area_um2,202963
-context_engine,excepted_endpoints,280
-context_engine,exceptions,10
-context_engine,hold_slack_ns,-0.000893
+context_engine,excepted_endpoints,634
+context_engine,exceptions,9
+context_engine,hold_slack_ns,-0.003601
 context_engine,max_delays_ns,10.909
 context_engine,period_ns,0.909
-context_engine,power_mw,208.116
-context_engine,setup_slack_ns,-0.037776
+context_engine,power_mw,208.536
+context_engine,setup_slack_ns,-0.014391
 context_engine,synth_cells,39501
-context_engine,timed_endpoints,66450
-context_engine,wire_length_um,2.37619e+06
+context_engine,timed_endpoints,79385
+context_engine,wire_length_um,2.37903e+06
 simd_slice,bench_vgpr_save_cycles,1102
 simd_slice,cell_area_um2,3866.31
 simd_slice,core_area_um2,19686.1

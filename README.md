@@ -24,13 +24,16 @@ gives SIGNOFF PASS (simd_slice_route_8, the same database as
 simd_slice_route_6), and so does the second stepping's partition
 (simd_slice_stepping_b_5). The top does not: setup at the register file
 input ports, hold at FF and six pins over the slew limit at SS are open
-(context_engine_final_7, `signoff/pending`). In `signoff run` whole on
-context_engine_final_7, lock, size, design, bench, structure, coverage,
-equiv, gatesim, rtl, mutants, crossings, placement, lvs, grid, power, drc,
-parasitics and corners pass, slack is open and electrical fails on the six
-pins, which were put on the pending list only after the run had started
-(runs/context_engine_backend.rst). The top of the second stepping has not
-been through `signoff` yet. Release 1.0 is not declared.
+(context_engine_final_7, `signoff/pending`). `signoff run` whole on
+context_engine_final_7 with `--record` gave SIGNOFF FAIL: 26 passed (among
+them drc, lvs, routing, grid, ir, power, macros, crossings, levels,
+equivalence and the function checks), slack open, and two failures that
+come from the pending list as it stood when the run started: clocks passed
+all 16 of its items (clock pins within 56.5 ps at TT, port registers
+within 31.0 ps at SS) but failed on final_6's clocks row, and electrical
+failed on the six slew pins, listed only since. The list now has the first
+row removed and the second added, and the run has not been repeated with
+it. The top of the second stepping has not been through `signoff` yet. Release 1.0 is not declared.
 
 ## Targets and measured results
 
@@ -73,8 +76,9 @@ Closed:
   utilization and the figures pass on it.
 - The top, routed clean through its ECO stage (context_engine_final_7);
   scan shift through all 17 chains, the figures and the top's clock
-  boundary pass on it, and so do `signoff`'s drc, lvs, grid, power,
-  crossings, equivalence, gate-level simulation and function checks.
+  boundary pass on it, and so do `signoff`'s drc, lvs, routing, grid, ir
+  (1.97% on VDD), power, macros, crossings, levels, clocks' items,
+  equivalence, gate-level simulation and function checks.
 - The top's planned size, corrected from the frozen RTL (runs/sizing.rst).
 - The hand-off views (`make handoff`) and the integration notes.
 - The second stepping's RTL, model and bench as a patch, with its function
@@ -205,8 +209,9 @@ top 2 h 20 min to its final reports (tree 11 minutes, global route stage
 33, detailed route 38, ECO stage 53 with a peak near 20.5 GB, final reports
 13 and 4), for simd_slice_route_8 and context_engine_final_7. The second
 stepping's layout ECO took 44 minutes on two threads. `signoff run` whole
-takes about 15 minutes on the partition on three jobs and over two hours
-on the top on ten jobs, whose command process needs about 18 GB, so the two top
+takes about 15 minutes on the partition on three jobs and 3 h 10 min
+on the top on ten jobs (its two shift and func audits at SS one thread
+each, 60 and 40 minutes), whose command process needs about 18 GB, so the two top
 configurations are run one after the other. The project's checks took
 40 minutes on three threads beside it, and CI 14 minutes on four threads.
 Earlier stage times are in runs/history.md.
