@@ -368,7 +368,7 @@ Its RTL and bench are ``eco/stepping_b.patch``, which ``make eco-rtl`` applies t
    * - ``make slice-stepping-b-views``
      - the ECO on the routed partition, its GDS, final reports and views, in ``build/simd_slice_stepping_b``
    * - ``make top-stepping-b``
-     - the base top's GDS streamed again with that partition, in ``build/context_engine_stepping_b``, beside links to the base top's netlist, database and SPEF
+     - the base top's routed layout read again from its DEF against that partition's abstract into a database of its own, and its GDS streamed again with that partition, in ``build/context_engine_stepping_b``, beside links to the base top's netlist, DEF and SPEF; ``signoff``'s frozen check compares that database with the base top's
 
 ``make stepping-b-signoff`` runs ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml`` on these folders, and ``make signoff`` runs it after the base revision's sign-off. Its views are built by
 

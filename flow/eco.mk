@@ -110,8 +110,11 @@ slice-stepping-b-signoff: slice-stepping-b-final eco-slice-synth
 slice-stepping-b-scan: check-scan-slice-stepping-b
 
 # TOP OF THE SECOND STEPPING
-# The base top's routed database, netlist and extraction are used as they are,
-# and only its GDS is streamed again with the second stepping's partition.
+# The base top's netlist and extraction are used as they are. Its routed
+# layout is read again from its DEF against the second stepping's partition
+# abstract into a database of its own, which sign-off's frozen check compares
+# with the base top's, and its GDS is streamed with the second stepping's
+# partition.
 TOP_STEPPING_B_BUILD ?= build/context_engine_stepping_b
 TOP_STEPPING_B_LEFS = $(filter-out %/simd_slice.lef,$(TOP_MACRO_LEFS)) $(STEPPING_B_BUILD)/views/simd_slice.lef
 
@@ -119,9 +122,14 @@ TOP_STEPPING_B_LEFS = $(filter-out %/simd_slice.lef,$(TOP_MACRO_LEFS)) $(STEPPIN
 
 top-stepping-b: top-final slice-stepping-b-views
 	@mkdir -p $(TOP_STEPPING_B_BUILD)
-	@for file in synth.v final.odb final.def final.spef; do \
+	@for file in synth.v final.def final.spef; do \
 	  ln -sfn $(abspath $(TOP_BUILD))/$$file $(TOP_STEPPING_B_BUILD)/$$file || exit 1; \
 	done
+	@if [ -L $(TOP_STEPPING_B_BUILD)/final.odb ]; then rm -f $(TOP_STEPPING_B_BUILD)/final.odb $(TOP_STEPPING_B_BUILD)/odb.stamp; fi
+	@env $(TOP_ENV) BUILD=$(TOP_STEPPING_B_BUILD) LEF_FILES="$(KIT_LEFS) $(TOP_STEPPING_B_LEFS)" DEF_FILE=$(TOP_BUILD)/final.def \
+	  OUT_ODB=$(TOP_STEPPING_B_BUILD)/final.odb $(STAGE) $(TOP_STEPPING_B_BUILD) odb $(TOP_BUILD)/final.def \
+	  $(STEPPING_B_BUILD)/views/simd_slice.lef flow/common/relink.tcl \
+	  -- $(OPENROAD) flow/common/relink.tcl
 	@env $(TOP_ENV) BUILD=$(TOP_STEPPING_B_BUILD) $(STAGE) $(TOP_STEPPING_B_BUILD) gds $(TOP_BUILD)/final.def $(STEPPING_B_BUILD)/final.gds \
 	  $(STEPPING_B_BUILD)/views/simd_slice.lef flow/common/gds.py \
 	  -- $(PYTHON) flow/common/gds.py --def $(TOP_BUILD)/final.def --top context_engine --out $(TOP_STEPPING_B_BUILD)/final.gds \

@@ -198,7 +198,7 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make slice-cts slice-route slice-eco slice-gds slice-final slice-views` | the partition's clock tree, routing (a checkpoint before fill), the ECO stage on the extracted routing with fill, GDS, final reports and its views for the top |
 | `make top-cts top-groute top-route top-eco top-gds top-final` | the same for the top, on the routed partition's views, with its global route (repairs, global routing and the gate for detailed routing) a stage of its own |
 | `make signoff` | every level of both revisions from a clean checkout to GDS, `signoff run` at both levels of each, and the project's checks |
-| `make top-stepping-b`, `make stepping-b-signoff` | the base top streamed again with the second stepping's partition into `build/context_engine_stepping_b`, and sign-off of the second stepping at both levels |
+| `make top-stepping-b`, `make stepping-b-signoff` | the base top read again from its DEF against the second stepping's partition abstract into a database of its own, and streamed again with that partition, into `build/context_engine_stepping_b`; and sign-off of the second stepping at both levels |
 | `make checks` | the project's own checks: scan shift through every chain (in the second stepping too), the second stepping's cells added and moved and frozen parts, flat timing across the levels, utilization, SLVT share, channel widths and clock arrival at the partition boundary |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) into `build/handoff/`, from the routed databases in `SLICE_BUILD` and `TOP_BUILD`, and with `REVISION=eco` the second stepping's views into `build/handoff/eco/` (doc/integration.rst) |
 
