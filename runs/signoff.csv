@@ -13,6 +13,20 @@ context_engine,setup_slack_ns,-0.014391
 context_engine,synth_cells,39501
 context_engine,timed_endpoints,79385
 context_engine,wire_length_um,2.37903e+06
+context_engine-eco,bench_vgpr_save_cycles,1089
+context_engine-eco,cell_area_um2,11697.3
+context_engine-eco,core_area_um2,200270
+context_engine-eco,die_area_um2,202963
+context_engine-eco,excepted_endpoints,634
+context_engine-eco,exceptions,9
+context_engine-eco,hold_slack_ns,-0.003907
+context_engine-eco,max_delays_ns,10.909
+context_engine-eco,period_ns,0.909
+context_engine-eco,power_mw,209.183
+context_engine-eco,setup_slack_ns,-0.014391
+context_engine-eco,synth_cells,39501
+context_engine-eco,timed_endpoints,79385
+context_engine-eco,wire_length_um,2.37903e+06
 simd_slice,bench_vgpr_save_cycles,1102
 simd_slice,cell_area_um2,3866.31
 simd_slice,core_area_um2,19686.1
