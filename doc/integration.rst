@@ -370,7 +370,7 @@ Its RTL and bench are ``eco/stepping_b.patch``, which ``make eco-rtl`` applies t
    * - ``make top-stepping-b``
      - the base top's routed layout read again from its DEF against that partition's abstract into a database of its own, and its GDS streamed again with that partition, in ``build/context_engine_stepping_b``, beside links to the base top's netlist, DEF and SPEF; ``signoff``'s frozen check compares that database with the base top's
 
-``make stepping-b-signoff`` runs ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml`` on these folders, and ``make signoff`` runs it after the base revision's sign-off. Its views are built by
+``make stepping-b-signoff`` runs ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml`` on these folders, and ``make signoff`` runs it after the base revision's sign-off. On simd_slice_stepping_b_5 the partition gives SIGNOFF PASS, and the top gives SIGNOFF OPEN: 28 checks pass, frozen among them, and slack (setup -14.4 ps at SS, hold -3.9 ps at FF) and electrical (six pins over the 320 ps slew limit at SS) stay open with the base top's misses. Its views are built by
 
 .. code-block:: sh
 

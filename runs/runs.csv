@@ -96,3 +96,4 @@ context_engine_cts_17,context_engine,"tree stage of the committed flow (wide lea
 context_engine_route_14,context_engine,"global route stage and detailed route on cts_17 (figures of the global route stage)",-26.5,-885.9,-5.6,0,0,11706
 context_engine_eco_13,context_engine,"ECO stage on route_14 (the stage's closing figures; clock pins within 56.5 ps at TT; 6 pins over the slew limit at SS)",-14.5,-1965.6,-3.5,0,0,not recorded
 context_engine_final_7,context_engine,"GDS and final reports of eco_13 (port registers 31.0 ps at SS; shift setup +2736.7 ps with scan_en free)",-14.4,-1782.9,-3.5,0,0,11697
+context_engine_stepping_b_1,context_engine,"second stepping's top: context_engine_final_7 read against simd_slice_stepping_b_5's abstract, signoff whole (SIGNOFF OPEN: slack and electrical)",-14.4,-1767.0,-3.9,0,0,11697

@@ -237,9 +237,34 @@ resynthesized second stepping. ``make check-scan-slice-stepping-b`` shifted
 96 bits through all four chains (1,019, 1,021, 1,019 and 1,016 flops),
 ``SCAN SHIFT PASS``.
 
+The second stepping's top on run 5
+----------------------------------
+
+``make top-stepping-b`` reads the base top's final DEF (context_engine_final_7)
+against run 5's partition abstract into a database of its own (35 s) and
+streams its GDS with run 5's GDS. A first whole run on links to the base top's
+database stopped in frozen (``error run: frozen.start is the final layout
+itself``); the database of its own passes frozen's seven items against the base
+top's. A second run was stopped once slack and electrical failed, since the
+base top's pending rows do not cover this configuration; rows of its own were
+added. The third, ``signoff run signoff/context_engine_eco.toml -j 8 --record``
+(2 h 53 min)::
+
+    OPEN  electrical   11 of 13 items passed, 4020 s
+            fail slew/func/SS: 6 pins over; worst _56392_/A2 0.339 ns (at most 0.32), _56395_/A 0.339 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed, 4021 s
+            fail setup/func/SS: -0.014391 ns (at least 0), u_write_arbiter.beat_flushed[4]_reg/QN to u_trap_control.beats_done[3]_reg/D; 266 of 29794 endpoints miss, by 1.767 ns in all
+            fail hold/func/FF: -0.003907 ns (at least 0), u_slice2/save_data[229] to g_port[2].u_port.u_save_skid.spare_data[229]_reg/D; 49 of 29792 endpoints miss, by 0.06356 ns in all
+            fail hold/shift/FF: -0.003907 ns (at least 0), u_slice2/save_data[229] to g_port[2].u_port.u_save_skid.spare_data[229]_reg/D; 49 of 42550 endpoints miss, by 0.06356 ns in all
+    SIGNOFF OPEN context_engine-eco (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
+
+Every other check passes, clocks, drc, lvs, routing, ir and equiv among them.
+Against the base top's run, hold at FF is 0.3 ps worse (49 endpoints against
+46) on the second stepping's partition views, setup is the same, and power is
+209.2 mW against 208.5 mW. Figures are in runs/signoff.csv.
+
 Not checked
 -----------
 
-``context_engine_eco`` has not been run on run 5. The SRAM view is typical
-only with a 10% derate, so the macro enable and read paths are estimates. The
+The SRAM view is typical only with a 10% derate, so the macro enable and read paths are estimates. The
 stage's own figures time both modes at once with ``scan_en`` free.

@@ -33,7 +33,12 @@ all 16 of its items (clock pins within 56.5 ps at TT, port registers
 within 31.0 ps at SS) but failed on final_6's clocks row, and electrical
 failed on the six slew pins, listed only since. The list now has the first
 row removed and the second added, and the run has not been repeated with
-it. The top of the second stepping has not been through `signoff` yet. Release 1.0 is not declared.
+it. The top of the second stepping, the base top frozen on the second
+stepping's partition, gave SIGNOFF OPEN with 28 passed, frozen among them,
+and only slack (setup -14.4 ps at SS, hold -3.9 ps at FF) and electrical
+(the same six slew pins) open, both listed (`signoff run
+signoff/context_engine_eco.toml` whole with `--record`). Release 1.0 is not
+declared.
 
 ## Targets and measured results
 
@@ -100,11 +105,15 @@ Open, each in `signoff/pending` with its figure and cause:
 - Six pins over the 320 ps slew limit at SS at the top, up to 339.0 ps.
 - The partition's insertion, 243.6 ps against 150 ps; three attempts at
   the tree stage reached 219.1 ps (runs/simd_slice_clock.rst).
-- The second stepping at the top: `make top-stepping-b` has streamed the
-  base top with the ECO partition (build/context_engine_stepping_b), and
-  `signoff run signoff/context_engine_eco.toml` has not been run on it,
-  since it cannot run beside the base top's sign-off within the machine's
-  memory. Release 1.0.
+- The second stepping at the top (`make top-stepping-b`,
+  build/context_engine_stepping_b): SIGNOFF OPEN, with the base top's slack
+  and slew misses (setup -14.4 ps at SS, hold -3.9 ps at FF on the second
+  stepping's partition views, six pins up to 339 ps); every other check
+  passes, frozen included. Release 1.0.
+- The base top's whole run has not been repeated with the pending list as
+  it now stands; its clocks items all passed, and the second stepping's
+  run, on the same top level, passes clocks and holds electrical open
+  under the list.
 
 Known misses, besides the open items:
 
@@ -173,8 +182,13 @@ and 0 DRC, setup +38.7 ps and hold +8.1 ps at FF in the final report, and
 `signoff run signoff/simd_slice_eco.toml` gives SIGNOFF PASS, its equivalence
 check proving the result equal to the resynthesized second stepping
 (runs/simd_slice_stepping_b.rst). The top of the second stepping is the base
-top streamed with that partition (`make top-stepping-b`), and its sign-off
-has not been run yet.
+top read again from its DEF against that partition's abstract and streamed
+with its GDS (`make top-stepping-b`); `signoff run
+signoff/context_engine_eco.toml` gives SIGNOFF OPEN on it: 28 passed, frozen
+among them (ports, netlist, clock tree, placement, pins, pin order and outline
+equal to the base top's), and slack and electrical open with the base top's
+misses (setup -14.4 ps at SS, hold -3.9 ps at FF, six pins over the slew
+limit).
 
 ## Tools
 
