@@ -1,4 +1,14 @@
+# THREADS sets the jobs of signoff and the project's checks, which time and
+# measure and do not change a layout. The flow's stages run at a thread count
+# pinned for each level, since the flow's layouts repeat exactly only at the
+# same count: the partition's flow on 8
+# (simd_slice_route_8), the top's on 10 (context_engine_final_7) and the
+# second stepping's layout ECO on 2 (simd_slice_stepping_b_5). Each stage's
+# stamp holds its count, so a stage run at another count runs again.
 THREADS ?= 8
+SLICE_THREADS := 8
+TOP_THREADS := 10
+STEPPING_B_THREADS := 2
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 export PLATFORM_DIR THREADS

@@ -58,7 +58,7 @@ eco-slice-synth: $(ECO_BUILD)/applied $(SS_LIBS)
 # locked and only the changed nets routed again.
 STEPPING_B_BASE ?= $(SLICE_BUILD)
 STEPPING_B_BUILD ?= build/simd_slice_stepping_b
-STEPPING_B_ENV = $(SLICE_ENV) $(BACKEND_ENV) $(ECO_ENV) BUILD=$(STEPPING_B_BUILD) STEPPING_B_BASE=$(STEPPING_B_BASE)
+STEPPING_B_ENV = $(SLICE_ENV) $(BACKEND_ENV) $(ECO_ENV) THREADS=$(STEPPING_B_THREADS) BUILD=$(STEPPING_B_BUILD) STEPPING_B_BASE=$(STEPPING_B_BASE)
 
 .PHONY: slice-stepping-b slice-stepping-b-size slice-stepping-b-gds slice-stepping-b-final slice-stepping-b-views
 .PHONY: slice-stepping-b-signoff slice-stepping-b-scan

@@ -216,10 +216,16 @@ it (`$FLOW_HOME/platforms/asap7`).
 | `make checks` | the project's own checks: scan shift through every chain (in the second stepping too), the second stepping's cells added and moved and frozen parts, flat timing across the levels, utilization, SLVT share, channel widths and clock arrival at the partition boundary |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode) into `build/handoff/`, from the routed databases in `SLICE_BUILD` and `TOP_BUILD`, and with `REVISION=eco` the second stepping's views into `build/handoff/eco/` (doc/integration.rst) |
 
-`THREADS` sets the thread count of every run (8 by default); results repeat
-exactly at a fixed count. From an empty `build/` on ten threads, the
-partition takes 54 minutes to its views (route 26, ECO stage 19) and the
-top 2 h 20 min to its final reports (tree 11 minutes, global route stage
+The flow's stages run at a thread count pinned for each level in the
+Makefile, since the flow's layouts repeat exactly only at the same count:
+8 for the partition (simd_slice_route_8), 10 for the
+top (context_engine_final_7) and 2 for the second stepping's layout ECO
+(simd_slice_stepping_b_5). Each stage's stamp holds its count. `THREADS`
+(8 by default) sets only the jobs of `signoff run` and of the project's
+checks, which read a layout and do not change it. A top routed at another
+thread count is another layout, with figures of its own that are not signed
+off. From an empty `build/`, the partition takes 54 minutes to its views
+(route 26, ECO stage 19) and the top 2 h 20 min to its final reports (tree 11 minutes, global route stage
 33, detailed route 38, ECO stage 53 with a peak near 20.5 GB, final reports
 13 and 4), for simd_slice_route_8 and context_engine_final_7. The second
 stepping's layout ECO took 44 minutes on two threads. `signoff run` whole
