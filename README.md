@@ -9,7 +9,7 @@ reverse. It is built in ASAP7 at 1.1 GHz as a top level, `context_engine`,
 with four copies of one hardened partition, `simd_slice`, one per SIMD, and
 21 SRAM macros in all.
 
-![context_engine after detailed routing and its ECO stage, signals on M2 to M7 (context_engine_final_7; picture by the final report stage)](runs/context_engine_routed.png)
+![context_engine after detailed routing and its ECO stage, signals on M2 to M7 (context_engine_final_8; picture by the final report stage)](runs/context_engine_routed.png)
 
 The specification is in `doc/` (start at `doc/index.rst`), with the
 interface in `doc/interface.rst`, the review of the plan in
@@ -19,26 +19,21 @@ run are in `runs/` (runs/runs.csv lists them, runs/history.md keeps the
 status as it stood after each earlier pass).
 
 **The design is not signed off.** Both levels were rebuilt from a clean
-checkout with the shift mode timing `scan_en` from its port. The partition
-gives SIGNOFF PASS (simd_slice_route_8, the same database as
-simd_slice_route_6), and so does the second stepping's partition
-(simd_slice_stepping_b_5). The top does not: setup at the register file
-input ports, hold at FF and six pins over the slew limit at SS are open
-(context_engine_final_7, `signoff/pending`). `signoff run` whole on
-context_engine_final_7 with `--record` gave SIGNOFF FAIL: 26 passed (among
-them drc, lvs, routing, grid, ir, power, macros, crossings, levels,
-equivalence and the function checks), slack open, and two failures that
-come from the pending list as it stood when the run started: clocks passed
-all 16 of its items (clock pins within 56.5 ps at TT, port registers
-within 31.0 ps at SS) but failed on final_6's clocks row, and electrical
-failed on the six slew pins, listed only since. The list now has the first
-row removed and the second added, and the run has not been repeated with
-it. The top of the second stepping, the base top frozen on the second
-stepping's partition, gave SIGNOFF OPEN with 28 passed, frozen among them,
-and only slack (setup -14.4 ps at SS, hold -3.9 ps at FF) and electrical
-(the same six slew pins) open, both listed (`signoff run
-signoff/context_engine_eco.toml` whole with `--record`). Release 1.0 is not
-declared.
+checkout at the flow's pinned thread counts (Commands). The partition gives
+SIGNOFF PASS (simd_slice_route_8, which the rebuild repeated exactly), and
+so does the second stepping's partition (simd_slice_stepping_b_5). The top
+did not repeat its earlier database, context_engine_final_7; the rebuild
+is context_engine_final_8 (runs/context_engine_backend.rst, Rebuild at the
+pinned thread count). On it setup at the register file input ports
+(-17.7 ps at SS), hold at FF (-5.2 ps), three pins over the 320 ps slew
+limit at SS and seven clock pins over the 60 ps clock slew limit at TT
+are open, each in `signoff/pending` with its figure. A whole `signoff
+run` on it has not completed. The
+second stepping's top, the base top frozen on the second stepping's
+partition, was signed off only on context_engine_final_7 (SIGNOFF OPEN:
+28 passed, slack and electrical open); its run has not been repeated on
+context_engine_final_8, and its pending rows carry that base top's
+misses. Release 1.0 is not declared.
 
 ## Targets and measured results
 
@@ -50,13 +45,13 @@ run that gave them. `signoff` figures of the partition are in
 |---|---|---|---|
 | core clock, partition | 909 ps at SS, 27 ps setup uncertainty, 5% OCV | setup +40.4 ps at SS, hold +21.6 ps at SS and +8.0 ps at FF; `signoff` slack passes | simd_slice_route_8 |
 | scan shift, partition | 10 ns, every port 5 ns outside, `scan_en` timed from its port | setup +2,100 ps at SS (`scan_en` to the scan enables), hold as in func; `signoff` slack passes | simd_slice_route_8 |
-| core clock, top | as above | setup -14.4 ps at SS (TNS -1,782.9 ps, register file read data into partition 0), hold -3.5 ps at FF, final report | context_engine_final_7 |
-| scan shift, top | as for the partition | setup +2,736.7 ps at SS, hold as in func, final report | context_engine_final_7 |
-| flat timing across both levels | as above | func: setup -28.4 ps at SS, hold -13.6 ps at FF; shift: setup +406.0 ps at SS (`scan_en` from the top's port into partition 3), hold as in func | context_engine_final_7 with simd_slice_route_8, `make checks` |
+| core clock, top | as above | setup -17.7 ps at SS (TNS -5,892.8 ps, register file read data into partitions 3 and 2), hold -5.2 ps at FF (read data into partition 0), final report | context_engine_final_8 |
+| scan shift, top | as for the partition | setup +2,755.5 ps at SS, hold as in func, final report | context_engine_final_8 |
+| flat timing across both levels | as above | func: setup -32.4 ps at SS, hold -12.7 ps at FF; shift: setup +415.2 ps at SS (`scan_en` from the top's port into partition 3), hold as in func | context_engine_final_8 with simd_slice_route_8, `make checks` |
 | routing | no overflow, no DRC, signals on M2 to M7 at the top | both levels: overflow 0, 0 DRC, 0 antenna violations; `signoff` drc, lvs and routing pass at both levels | simd_slice_route_8, context_engine_final_3 |
 | partition clock tree | insertion 150 ps at SS, port registers within 30 ps of their mean | insertion 243.6 ps (196.9 ps without the SDC's driving cell); port registers -8.0 to +25.0 ps | simd_slice_route_8, runs/simd_slice_clock.rst |
-| top clock tree | port registers within 30 ps of the register mean, clock pins within 60 ps slew at TT | port registers within 31.0 ps at SS and 27.1 ps at FF; register mean 700.0 ps at SS; clock pins within 56.5 ps at TT | context_engine_final_7 (final report and ECO stage), runs/context_engine_clock.rst |
-| max slew | 320 ps | partition: no pin over at SS, TT or FF; top: six pins over at SS, up to 339.0 ps | simd_slice_route_8, context_engine_final_7 (final report) |
+| top clock tree | port registers within 30 ps of the register mean, clock pins within 60 ps slew at TT | port registers within 30.0 ps at SS and 22.6 ps at FF; register mean 704.0 ps at SS; seven clock pins over 60 ps at TT, up to 66.2 ps | context_engine_final_8 (final report and ECO stage), runs/context_engine_clock.rst |
+| max slew | 320 ps | partition: no pin over at SS, TT or FF; top: three pins over at SS, up to 348.1 ps | simd_slice_route_8, context_engine_final_8 (final report) |
 | code coverage | 90% of lines and branches at each level | top 99.5% of lines and 99.5% of branches; partition 100% of both | `make ci` |
 | VGPR save of a wave64 with 128 VGPRs | at most 1,120 cycles | 1,102 cycles (second stepping 1,089) | bench `+test=workload` |
 | return notification to save read | at most 6 cycles | 5 cycles (second stepping 6) | `make model`, bench assertion |
@@ -64,7 +59,7 @@ run that gave them. `signoff` figures of the partition are in
 | top's own cells | about 37,000 from the frozen RTL (first plan 17,000), at most 1.5 times that | 36,963 logic cells, 12,870 flops | `make ci` size check, runs/sizing.rst |
 | outline | partition at most 20,400 um2, top at most 203,000 um2 | 20,361 um2 and 202,963 um2 | simd_slice_route_6, context_engine_final_3 (`signoff`) |
 | partition utilization | 52% | 51.58% | simd_slice_route_8, `make checks` |
-| SLVT share | at most 32% of cells | 5.36% (partition), 5.93% (top) | simd_slice_route_8, context_engine_final_7, `make checks` |
+| SLVT share | at most 32% of cells | 5.36% (partition), 4.94% (top) | simd_slice_route_8, context_engine_final_8, `make checks` |
 | static IR drop | 1% partition, 2% top | 0.72% in the partition; 1.97% (VDD) and 1.82% (VSS) at the top | simd_slice_route_6, context_engine_final_3 (`signoff`) |
 | DRC, LVS | clean | `signoff` drc and lvs pass at both levels (lvs traces metal to cell pins, as the kit has no LVS deck) | simd_slice_route_6, context_engine_final_3 |
 
@@ -79,11 +74,10 @@ Closed:
 - The partition, routed and signed off in both modes, with `scan_en`
   timed in shift (SIGNOFF PASS, simd_slice_route_8); scan shift,
   utilization and the figures pass on it.
-- The top, routed clean through its ECO stage (context_engine_final_7);
-  scan shift through all 17 chains, the figures and the top's clock
-  boundary pass on it, and so do `signoff`'s drc, lvs, routing, grid, ir
-  (1.97% on VDD), power, macros, crossings, levels, clocks' items,
-  equivalence, gate-level simulation and function checks.
+- The top, routed clean through its ECO stage (context_engine_final_8);
+  scan shift through all 17 chains, the figures (SLVT 4.94%, channels
+  4.67 to 5.18 um) and the top's clock boundary (partitions within 9.3 ps
+  of the top's register mean) pass on it (`make checks`).
 - The top's planned size, corrected from the frozen RTL (runs/sizing.rst).
 - The hand-off views (`make handoff`) and the integration notes.
 - The second stepping's RTL, model and bench as a patch, with its function
@@ -95,25 +89,26 @@ Closed:
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup at SS (-14.4 ps; -28.4 ps in flat timing), all at the
-  register file read data into the partitions, and hold at FF (-3.5 ps;
-  -13.6 ps in flat timing, which the shift mode now shares since it times
-  the capture paths). The top's 700 ps clock insertion costs each input
+- Top setup at SS (-17.7 ps; -32.4 ps in flat timing), all at the
+  register file read data into the partitions, and hold at FF (-5.2 ps;
+  -12.7 ps in flat timing, which the shift mode now shares since it times
+  the capture paths). The top's 704 ps clock insertion costs each input
   window about 10% under the 5% OCV, and three attempts at the tree stage
   did not shorten it (runs/context_engine_clock.rst, document
   Specification, Top clock distribution).
-- Six pins over the 320 ps slew limit at SS at the top, up to 339.0 ps.
+- Three pins over the 320 ps slew limit at SS at the top, up to 348.1 ps.
+- Seven clock pins over the 60 ps slew limit at TT at the top, up to
+  66.2 ps: the tree left eight and the ECO stage resized one leaf driver
+  (context_engine_final_8). The earlier top, context_engine_final_7, had
+  none over; the flow does not repeat it on this machine.
 - The partition's insertion, 243.6 ps against 150 ps; three attempts at
   the tree stage reached 219.1 ps (runs/simd_slice_clock.rst).
 - The second stepping at the top (`make top-stepping-b`,
-  build/context_engine_stepping_b): SIGNOFF OPEN, with the base top's slack
-  and slew misses (setup -14.4 ps at SS, hold -3.9 ps at FF on the second
-  stepping's partition views, six pins up to 339 ps); every other check
-  passes, frozen included. Release 1.0.
-- The base top's whole run has not been repeated with the pending list as
-  it now stands; its clocks items all passed, and the second stepping's
-  run, on the same top level, passes clocks and holds electrical open
-  under the list.
+  build/context_engine_stepping_b): SIGNOFF OPEN on context_engine_final_7
+  (28 passed, frozen included; slack and electrical open with that base
+  top's misses). Not run on context_engine_final_8, on which its rows for
+  slack, electrical and clocks carry the base top's figures; scan shift
+  through its chains passes there (`make checks`). Release 1.0.
 
 Known misses, besides the open items:
 
@@ -129,8 +124,8 @@ Known misses, besides the open items:
   1,270 at a latency of 4 (document Specification, Restore time).
 - The flow does not time `scan_en` (its setup is a false path there), so
   repair drives it through buffers in series: 52 in the partition, 2.8 ns
-  from its pin. Flat timing in shift leaves 406.0 ps of its 5 ns budget
-  from the top's port into partition 3 (context_engine_final_7).
+  from its pin. Flat timing in shift leaves 415.2 ps of its 5 ns budget
+  from the top's port into partition 3 (context_engine_final_8).
 - In the second stepping a free-running save writes its first trap-buffer
   beat with 26 rows staged, since its first early read waits for a gap in
   the row writes; the 16-row start is shown by a save held at row 16
@@ -219,16 +214,22 @@ it (`$FLOW_HOME/platforms/asap7`).
 The flow's stages run at a thread count pinned for each level in the
 Makefile, since the flow's layouts repeat exactly only at the same count:
 8 for the partition (simd_slice_route_8), 10 for the
-top (context_engine_final_7) and 2 for the second stepping's layout ECO
+top (context_engine_final_8) and 2 for the second stepping's layout ECO
 (simd_slice_stepping_b_5). Each stage's stamp holds its count. `THREADS`
 (8 by default) sets only the jobs of `signoff run` and of the project's
 checks, which read a layout and do not change it. A top routed at another
 thread count is another layout, with figures of its own that are not signed
-off. From an empty `build/`, the partition takes 54 minutes to its views
-(route 26, ECO stage 19) and the top 2 h 20 min to its final reports (tree 11 minutes, global route stage
-33, detailed route 38, ECO stage 53 with a peak near 20.5 GB, final reports
-13 and 4), for simd_slice_route_8 and context_engine_final_7. The second
-stepping's layout ECO took 44 minutes on two threads. `signoff run` whole
+off. On this machine the top repeats at its count (global placement run
+twice gave the same database byte for byte), but the top built here on ten
+threads did not repeat context_engine_final_7, built on ten threads
+earlier, and the cause was not found (runs/context_engine_backend.rst,
+Rebuild at the pinned thread count). From an empty `build/`, the partition
+takes 55 minutes to its views
+(route 27, ECO stage 18) and the top 3 h 4 min to its final reports (tree
+13 minutes, global route stage 38, detailed route 41, ECO stage 58 with a
+peak near 22 GB, final reports 18 and 6), for simd_slice_route_8 and
+context_engine_final_8. The second
+stepping's layout ECO took 45 minutes on two threads. `signoff run` whole
 takes about 15 minutes on the partition on three jobs and 3 h 10 min
 on the top on ten jobs (its two shift and func audits at SS one thread
 each, 60 and 40 minutes), whose command process needs about 18 GB, so the two top
