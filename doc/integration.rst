@@ -392,19 +392,19 @@ Each miss stands in the README's known misses or in ``signoff/pending`` (its key
      - run
      - listed as
    * - top setup at SS, func
-     - -17.7 ps, TNS -5,892.8 ps (final report), the register file read data into partitions 3 and 2
+     - -17.1 ps, 533 of 29,794 endpoints (``signoff``; -17.7 ps in the final report), the register file read data into partitions 3 and 2
      - context_engine_final_8
      - ``context_engine:slack``, ``top_backend``
    * - top hold at FF, func and shift
-     - -5.2 ps (final report), the register file read data into partition 0
+     - -5.1 ps, 45 endpoints (``signoff``), the register file read data into partition 0
      - context_engine_final_8
      - ``context_engine:slack``
    * - top slew at SS
-     - three pins over 320 ps, worst 348.1 ps (final report)
+     - three pins over 320 ps, worst 348.1 ps (``signoff``, both modes)
      - context_engine_final_8
      - ``context_engine:electrical``
    * - top clock pin slew at TT
-     - seven clock pins over 60 ps, worst 66.2 ps (the ECO stage's closing extraction)
+     - seven of 12,870 clock pins over 60 ps, worst 66.2 ps (``signoff``, both modes)
      - context_engine_final_8
      - ``context_engine:clocks``
    * - flat timing across both levels

@@ -1,18 +1,18 @@
 name,figure,value
 context_engine,bench_vgpr_save_cycles,1102
-context_engine,cell_area_um2,11697.3
+context_engine,cell_area_um2,11731.8
 context_engine,core_area_um2,200270
 context_engine,die_area_um2,202963
 context_engine,excepted_endpoints,634
 context_engine,exceptions,9
-context_engine,hold_slack_ns,-0.003601
+context_engine,hold_slack_ns,-0.00507
 context_engine,max_delays_ns,10.909
 context_engine,period_ns,0.909
-context_engine,power_mw,208.536
-context_engine,setup_slack_ns,-0.014391
+context_engine,power_mw,208.578
+context_engine,setup_slack_ns,-0.017074
 context_engine,synth_cells,39501
 context_engine,timed_endpoints,79385
-context_engine,wire_length_um,2.37903e+06
+context_engine,wire_length_um,2.37836e+06
 context_engine-eco,bench_vgpr_save_cycles,1089
 context_engine-eco,cell_area_um2,11697.3
 context_engine-eco,core_area_um2,200270

@@ -27,8 +27,12 @@ is context_engine_final_8 (runs/context_engine_backend.rst, Rebuild at the
 pinned thread count). On it setup at the register file input ports
 (-17.7 ps at SS), hold at FF (-5.2 ps), three pins over the 320 ps slew
 limit at SS and seven clock pins over the 60 ps clock slew limit at TT
-are open, each in `signoff/pending` with its figure. A whole `signoff
-run` on it has not completed. The
+are open, each in `signoff/pending` with its figure. `signoff run` whole
+on it with `--record` gave SIGNOFF OPEN: 26 passed (drc, lvs, routing,
+grid, ir, power, macros, crossings, levels, equivalence, gate-level
+simulation and the function checks among them), and only slack (setup
+-17.1 ps at SS, hold -5.1 ps at FF), clocks (seven clock pins up to
+66.2 ps at TT) and electrical (three pins up to 348.1 ps at SS) open. The
 second stepping's top, the base top frozen on the second stepping's
 partition, was signed off only on context_engine_final_7 (SIGNOFF OPEN:
 28 passed, slack and electrical open); its run has not been repeated on
@@ -77,7 +81,10 @@ Closed:
 - The top, routed clean through its ECO stage (context_engine_final_8);
   scan shift through all 17 chains, the figures (SLVT 4.94%, channels
   4.67 to 5.18 um) and the top's clock boundary (partitions within 9.3 ps
-  of the top's register mean) pass on it (`make checks`).
+  of the top's register mean) pass on it (`make checks`), and so do
+  `signoff`'s drc, lvs, routing, grid, ir, power, macros, crossings,
+  levels, equivalence, gate-level simulation and function checks, and
+  its port register items in clocks (SIGNOFF OPEN, 26 passed).
 - The top's planned size, corrected from the frozen RTL (runs/sizing.rst).
 - The hand-off views (`make handoff`) and the integration notes.
 - The second stepping's RTL, model and bench as a patch, with its function
