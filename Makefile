@@ -4,7 +4,10 @@
 # same count: the partition's flow on 8
 # (simd_slice_route_8), the top's on 10 (context_engine_final_8) and the
 # second stepping's layout ECO on 2 (simd_slice_stepping_b_5). Each stage's
-# stamp holds its count, so a stage run at another count runs again.
+# stamp holds its count, so a stage run at another count runs again, and
+# flow/stage.sh stops an OpenROAD stage with an error where OpenROAD gives
+# fewer threads than that count on the machine, or where its log shows
+# another count.
 THREADS ?= 8
 SLICE_THREADS := 8
 TOP_THREADS := 10
@@ -237,6 +240,7 @@ ci: $(SS_LIBS)
 	  early/context_engine "signoff run signoff/context_engine.toml --early $(TOP_BUILD)/synth.v -j $(THREADS) --out $(CI_BUILD)/context_engine.early" \
 	  floorplan_simd_slice "$(MAKE) --no-print-directory ci-floorplan" \
 	  reset_xcheck "python3 scripts/reset_xcheck.py && python3 scripts/reset_xcheck.py --self-test" \
+	  stage_threads "sh tests/stage_threads.sh" \
 	  size_check_simd_slice "python3 scripts/size_check.py $(SLICE_BUILD)/synth.v --top simd_slice --plan 23000 && python3 scripts/size_check.py --self-test" \
 	  size_check_context_engine "python3 scripts/size_check.py $(TOP_BUILD)/synth.v --top context_engine --plan 37000"
 
