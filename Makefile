@@ -100,7 +100,7 @@ slice-global: slice-pdn
 
 slice-place: slice-global
 	@env $(SLICE_ENV) $(PLACE_ENV) $(STAGE) $(SLICE_BUILD) place $(SLICE_BUILD)/global.odb \
-	  $(COMMON_TCL) $(SLICE_SDC) flow/common/scan.tcl flow/common/place_detail.tcl -- $(OPENROAD) flow/common/place_detail.tcl
+	  $(COMMON_TCL) $(SLICE_SDC) flow/common/scan.tcl flow/common/mirror.tcl flow/common/place_detail.tcl -- $(OPENROAD) flow/common/place_detail.tcl
 
 slice-report: slice-place
 	@env $(SLICE_ENV) $(PLACE_ENV) QT_QPA_PLATFORM=offscreen $(STAGE) $(SLICE_BUILD) report $(SLICE_BUILD)/placed.odb \
@@ -196,7 +196,7 @@ top-global: top-pdn
 
 top-place: top-global
 	@env $(TOP_ENV) $(PLACE_ENV) $(STAGE) $(TOP_BUILD) place $(TOP_BUILD)/global.odb $(SLICE_BUILD)/views/simd_slice_SS.lib \
-	  $(COMMON_TCL) $(TOP_SDC) flow/common/scan.tcl flow/context_engine/spread.tcl flow/context_engine/place_detail.tcl \
+	  $(COMMON_TCL) $(TOP_SDC) flow/common/scan.tcl flow/context_engine/spread.tcl flow/common/mirror.tcl flow/context_engine/place_detail.tcl \
 	  -- $(OPENROAD) flow/context_engine/place_detail.tcl
 
 top-report: top-place

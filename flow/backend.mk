@@ -18,7 +18,7 @@ ECO_ENV := TYPICAL_LIB_FILES="$(TT_LIBS)"
 # PARTITION
 slice-cts: slice-place $(FF_LIBS)
 	@env $(SLICE_ENV) $(BACKEND_ENV) $(STAGE) $(SLICE_BUILD) cts $(SLICE_BUILD)/placed.odb \
-	  $(BACKEND_TCL) $(SLICE_SDC) flow/common/cts.tcl -- $(OPENROAD) flow/common/cts.tcl
+	  $(BACKEND_TCL) $(SLICE_SDC) flow/common/mirror.tcl flow/common/cts.tcl -- $(OPENROAD) flow/common/cts.tcl
 	@cat $(SLICE_BUILD)/reports/cts_summary.txt
 
 slice-route: slice-cts
@@ -63,7 +63,7 @@ TOP_ECO_ENV := TYPICAL_MACRO_LIB_FILES="$(TOP_SRAM_LIBS) $(SLICE_BUILD)/views/si
 
 top-cts: top-place $(FF_LIBS)
 	@env $(TOP_ENV) $(BACKEND_ENV) $(TOP_BACKEND_ENV) $(STAGE) $(TOP_BUILD) cts $(TOP_BUILD)/placed.odb $(TOP_VIEWS) $(TOP_INSERTIONS) \
-	  $(BACKEND_TCL) $(TOP_SDC) flow/context_engine/cts.tcl -- $(OPENROAD) flow/context_engine/cts.tcl
+	  $(BACKEND_TCL) $(TOP_SDC) flow/common/mirror.tcl flow/context_engine/cts.tcl -- $(OPENROAD) flow/context_engine/cts.tcl
 	@cat $(TOP_BUILD)/reports/cts_summary.txt
 
 # Repairs, the global route and the gate for detailed routing, then the

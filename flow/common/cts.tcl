@@ -1,6 +1,7 @@
 source flow/common/corners.tcl
 read_db $build/placed.odb
 source flow/common/constraints.tcl
+source flow/common/mirror.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/stage_report.tcl
 set block [ord::get_db_block]
@@ -364,7 +365,7 @@ repair_design
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 40
 detailed_placement
-optimize_mirroring
+puts "mirror: [mirror_cells]"
 check_placement
 global_connect
 

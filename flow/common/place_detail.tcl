@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 read_db $build/global.odb
 source flow/common/constraints.tcl
+source flow/common/mirror.tcl
 
 # SCAN ENABLE
 # The enable reaches every scan flop. Grouped by place before the repair,
@@ -22,7 +23,7 @@ detailed_placement -max_displacement {600 250}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70 -max_passes $::env(REPAIR_PASSES)
 detailed_placement -max_displacement {600 250}
-optimize_mirroring
+puts "mirror: [mirror_cells]"
 global_connect
 check_placement
 

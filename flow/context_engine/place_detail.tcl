@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 read_db $build/global.odb
 source flow/common/constraints.tcl
+source flow/common/mirror.tcl
 
 # SCAN ENABLE
 # The enable reaches every scan flop. Grouped by place before the repair,
@@ -63,7 +64,7 @@ detailed_placement -max_displacement {600 250}
 estimate_parasitics -placement
 repair_design -max_wire_length 150
 detailed_placement -max_displacement {600 250}
-optimize_mirroring
+puts "mirror: [mirror_cells]"
 global_connect
 check_placement
 
