@@ -241,6 +241,7 @@ ci: $(SS_LIBS)
 	  floorplan_simd_slice "$(MAKE) --no-print-directory ci-floorplan" \
 	  reset_xcheck "python3 scripts/reset_xcheck.py && python3 scripts/reset_xcheck.py --self-test" \
 	  stage_threads "sh tests/stage_threads.sh" \
+	  layout_record_self_test "python3 scripts/layout_record.py --self-test" \
 	  size_check_simd_slice "python3 scripts/size_check.py $(SLICE_BUILD)/synth.v --top simd_slice --plan 23000 && python3 scripts/size_check.py --self-test" \
 	  size_check_context_engine "python3 scripts/size_check.py $(TOP_BUILD)/synth.v --top context_engine --plan 37000"
 

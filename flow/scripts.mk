@@ -120,4 +120,5 @@ checks:
 	  clock_boundary_context_engine "$(MAKE) --no-print-directory check-clock-top" \
 	  flat_timing_func "$(MAKE) --no-print-directory check-flat FLAT_MODE=func" \
 	  flat_timing_shift "$(MAKE) --no-print-directory check-flat FLAT_MODE=shift" \
+	  layout_record "python3 scripts/layout_record.py" \
 	  checks_self_test "$(MAKE) --no-print-directory check-scan-self-test check-figures-self-test check-clock-self-test check-flat-self-test"

@@ -423,3 +423,31 @@ endpoints against 20,080) and, run again with ``--record``, gave::
 The partition's views have no arc on ``scan_en``, since they are written
 in the functional mode, so the top's sign-off times the net only to its own
 loads.
+
+Mirroring in a fixed order
+--------------------------
+
+The flow's detailed placement and tree stages now flip cells with
+``mirror_cells`` (flow/common/mirror.tcl), which takes nets by length and
+then by database id, in place of the tool's ``optimize_mirroring``, whose
+order followed the heap (runs/context_engine_backend.rst, Mirroring in a
+fixed order). ``make slice-views`` on the build of run 8 (eight threads,
+1 h 18 min beside a second build) ran every stage from detailed placement
+on again:
+
+- Detailed placement wrote the same database as run 8, byte for byte: the
+  tool's mirroring had given the same 9,938 flips.
+- The tree stage's database differs from run 8's in the orientation of
+  three cells (12,012 flips against the tool's 12,013); detailed
+  placement in the route stage lays those cells again.
+- The final DEF, GDS and all six views are those of run 8, byte for byte,
+  and the ECO stage's figures are run 8's (setup +40.4 ps at SS, hold
+  +6.2 ps at FF after the stage, 30,701 cells). The partition is still
+  simd_slice_route_8, and its sign-off record stands.
+
+A second build of the same commit into another folder, beside it, wrote
+the same placed and tree stage databases and the same final DEF. Its route
+stage gave the same log line for line and a DEF equal to the first's, but
+the databases of the two routes differ in 24 bytes of internal order, so scripts/layout_record.py
+holds each level to its placed and tree stage databases and its final DEF,
+whose SHA-256 sums runs/layouts.sha256 records.
