@@ -451,3 +451,10 @@ stage gave the same log line for line and a DEF equal to the first's, but
 the databases of the two routes differ in 24 bytes of internal order, so scripts/layout_record.py
 holds each level to its placed and tree stage databases and its final DEF,
 whose SHA-256 sums runs/layouts.sha256 records.
+
+``make slice-signoff THREADS=3`` on the rebuilt database (27 minutes beside
+the top's route)::
+
+    SIGNOFF PASS simd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+its record check among the passes, against run 8's recorded figures.

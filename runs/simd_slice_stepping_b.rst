@@ -263,6 +263,19 @@ Against the base top's run, hold at FF is 0.3 ps worse (49 endpoints against
 46) on the second stepping's partition views, setup is the same, and power is
 209.2 mW against 208.5 mW. Figures are in runs/signoff.csv.
 
+Run 5 repeated on the partition laid out again
+-----------------------------------------------
+
+With cells mirrored in a fixed order the partition repeated
+simd_slice_route_8's final DEF, but its final database and extraction were
+written again (the SPEF differs in its date line), so ``make
+slice-stepping-b-views`` ran the stage again on two threads (about an hour
+beside the top's global route). It wrote run 5's final DEF and all six
+views byte for byte, so its GDS stage stood. ``make
+slice-stepping-b-signoff THREADS=3``::
+
+    SIGNOFF PASS simd_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
