@@ -2,7 +2,7 @@
 # measure and do not change a layout. The flow's stages run at a thread count
 # pinned for each level, since the flow's layouts repeat exactly only at the
 # same count: the partition's flow on 8
-# (simd_slice_route_8), the top's on 10 (context_engine_final_8) and the
+# (simd_slice_route_8), the top's on 10 (context_engine_final_9) and the
 # second stepping's layout ECO on 2 (simd_slice_stepping_b_5). Each stage's
 # stamp holds its count, so a stage run at another count runs again, and
 # flow/stage.sh stops an OpenROAD stage with an error where OpenROAD gives

@@ -6,7 +6,7 @@ The engine reaches the chip as one hard block, ``context_engine``, which holds f
 
 These notes give what the chip's top-level owner needs to place, connect, clock, power and time the block. Port behaviour is in the interface specification, and the plan behind the figures below is in the specification (sections Floorplan, Port budgets, Clocking and Power grid and IR drop). Every measured figure names the run that gave it. The runs are listed in ``runs/runs.csv`` and described in the run records under ``runs/``.
 
-The partition is signed off (```signoff``` gave SIGNOFF PASS on run simd_slice_route_8, the same database as simd_slice_route_6). The top is not signed off. On its latest database (context_engine_final_8) setup at the register file inputs, hold at FF, the slew of three pins at SS and the clock slew of seven clock pins at TT are open. The open items are listed under Known misses.
+The partition is signed off (```signoff``` gave SIGNOFF PASS on run simd_slice_route_8, the same database as simd_slice_route_6). The top is not signed off. On its latest database (context_engine_final_9, final report; ``signoff`` has not run on it yet) setup at SS, hold at FF at one endpoint and the slew of five pins at SS are open. The open items are listed under Known misses.
 
 Hand-off views
 ==============
@@ -167,10 +167,10 @@ Port budgets count from the mean clock arrival at the registers of the level bei
      - measured (run)
    * - top register mean after ``core_clk``, SS and FF
      - to be measured
-     - 704.0 ps and 445.8 ps, spread 80.7 ps at SS (context_engine_final_8, final report)
+     - 716.3 ps and 454.9 ps, spread 82.0 ps at SS (context_engine_final_9, final report)
    * - top port registers about the top's mean
      - within 30 ps
-     - 30.0 ps at SS, 22.6 ps at FF (context_engine_final_8, final report)
+     - 33.3 ps at SS, 30.3 ps at FF, over the 30 ps (context_engine_final_9, final report)
    * - partition insertion, clock pin to its registers' mean, SS and FF
      - 150 ps target
      - 196.9 ps and 124.5 ps without a driver on the pin (simd_slice_route_8, ``views/simd_slice_*.insertion``), 243.6 ps at SS with the BUFx2 of its SDC (simd_slice_route_8, ``signoff``)
@@ -179,10 +179,10 @@ Port budgets count from the mean clock arrival at the registers of the level bei
      - -8.0 to +25.0 ps at SS (simd_slice_route_8, ``make check-clock-slice``)
    * - partitions' registers about the top's mean
      - within 30 ps
-     - each partition's clock pin arrival plus its insertion, -7.3 to +8.1 ps at SS, -4.2 to +9.3 ps at FF (context_engine_final_8, ``make check-clock-top``)
+     - each partition's clock pin arrival plus its insertion, -5.2 to +8.7 ps at SS, -1.6 to +2.5 ps at FF (context_engine_final_9, ``make check-clock-top``)
    * - clock pin slew at TT
      - 60 ps
-     - seven pins over, worst 66.2 ps at ``u_trap_control.u_trap_skid.spare_data[52]_reg/CLK`` (context_engine_final_8, the ECO stage's closing extraction)
+     - none over, worst 56.9 ps at ``u_trap_control.u_trap_skid.spare_data[52]_reg/CLK`` (context_engine_final_9, the ECO stage's closing extraction)
 
 The top's tree brings each partition's clock pin in early by the partition's insertion, with a pad buffer in front of any pin that still arrives early after routing. Nothing outside the top connects to a partition's clock pin.
 
@@ -259,7 +259,7 @@ The min input and output delays of 0 are what the hold side rests on. An input m
 
 The partition's budgets follow from the top's floorplan (specification, Port budgets): 610 ps in and out for ``rf_`` (the top's 590 ps and 20 ps for its buffer strip) and 455 ps for every north pin, with min delays of 0. They concern the chip only through flat timing, where the top's ``rf`` pins lead straight to the partitions' port flops.
 
-On the latest top (context_engine_final_8, final report) the worst input port path misses setup by 17.7 ps (register file read data into partitions 3 and 2), and flat timing across both levels puts it at -32.4 ps.
+On the latest top (context_engine_final_9, final report) the worst input port path misses setup by 14.0 ps (register file read data into partition 1), and flat timing across both levels puts it at -33.1 ps.
 
 Power
 =====
@@ -345,7 +345,7 @@ Two revisions are delivered, the base revision and the second stepping. They sha
 Base revision
 -------------
 
-The base revision's views come from the partition of run simd_slice_route_8 and the top of run context_engine_final_8. To rebuild it from a clean checkout (each level's flow runs at the thread count that the Makefile pins for it):
+The base revision's views come from the partition of run simd_slice_route_8 and the top of run context_engine_final_9. To rebuild it from a clean checkout (each level's flow runs at the thread count that the Makefile pins for it):
 
 #. ``make slice-views``: the partition through its tree, route, ECO stage, GDS, final reports and views.
 #. ``make top-final``: the top on those views, through its GDS and final reports.
@@ -370,7 +370,7 @@ Its RTL and bench are ``eco/stepping_b.patch``, which ``make eco-rtl`` applies t
    * - ``make top-stepping-b``
      - the base top's routed layout read again from its DEF against that partition's abstract into a database of its own, and its GDS streamed again with that partition, in ``build/context_engine_stepping_b``, beside links to the base top's netlist, DEF and SPEF; ``signoff``'s frozen check compares that database with the base top's
 
-``make stepping-b-signoff`` runs ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml`` on these folders, and ``make signoff`` runs it after the base revision's sign-off. On simd_slice_stepping_b_5 the partition gives SIGNOFF PASS. The top gave SIGNOFF OPEN on the earlier base top, context_engine_final_7: 28 checks passed, frozen among them, and slack (setup -14.4 ps at SS, hold -3.9 ps at FF) and electrical (six pins over the 320 ps slew limit at SS) stayed open with that base top's misses. Its run has not been repeated on context_engine_final_8. Its views are built by
+``make stepping-b-signoff`` runs ``signoff/simd_slice_eco.toml`` and ``signoff/context_engine_eco.toml`` on these folders, and ``make signoff`` runs it after the base revision's sign-off. On simd_slice_stepping_b_5 the partition gives SIGNOFF PASS. The top gave SIGNOFF OPEN on the earlier base top, context_engine_final_7: 28 checks passed, frozen among them, and slack (setup -14.4 ps at SS, hold -3.9 ps at FF) and electrical (six pins over the 320 ps slew limit at SS) stayed open with that base top's misses. Its run has not been made on context_engine_final_9. Its views are built by
 
 .. code-block:: sh
 
@@ -392,24 +392,24 @@ Each miss stands in the README's known misses or in ``signoff/pending`` (its key
      - run
      - listed as
    * - top setup at SS, func
-     - -17.1 ps, 533 of 29,794 endpoints (``signoff``; -17.7 ps in the final report), the register file read data into partitions 3 and 2
-     - context_engine_final_8
+     - -24.1 ps, TNS -6,586.1 ps (final report), the LDS staging queue's count into its head register; the register file read data into partition 1 at -14.0 ps
+     - context_engine_final_9
      - ``context_engine:slack``, ``top_backend``
    * - top hold at FF, func and shift
-     - -5.1 ps, 45 endpoints (``signoff``), the register file read data into partition 0
-     - context_engine_final_8
+     - -0.1 ps at one endpoint (final report), the restore distributor into the write skid
+     - context_engine_final_9
      - ``context_engine:slack``
    * - top slew at SS
-     - three pins over 320 ps, worst 348.1 ps (``signoff``, both modes)
-     - context_engine_final_8
+     - five pins over 320 ps, worst 341.5 ps (final report)
+     - context_engine_final_9
      - ``context_engine:electrical``
-   * - top clock pin slew at TT
-     - seven of 12,870 clock pins over 60 ps, worst 66.2 ps (``signoff``, both modes)
-     - context_engine_final_8
-     - ``context_engine:clocks``
+   * - top port registers about the register mean
+     - 33.3 ps at SS, 30.3 ps at FF, against 30 ps (final report; ``signoff`` holds them to 45.45 ps)
+     - context_engine_final_9
+     - not listed: ``signoff``'s clocks check does not fail on it
    * - flat timing across both levels
-     - func: setup -32.4 ps at SS (``rf2_rd_data`` and ``rf3_rd_data`` into partitions 2 and 3), hold -12.7 ps at FF (``rf0_rd_data`` into partition 0). Shift: the same hold, setup +415.2 ps
-     - context_engine_final_8 with simd_slice_route_8
+     - func: setup -33.1 ps at SS (``rf1_rd_data`` into partition 1), hold -6.1 ps at FF (``rf0_rd_data`` into partition 0, partition 2's save buffer into port 2's save skid). Shift: the same hold, setup +398.8 ps
+     - context_engine_final_9 with simd_slice_route_8
      - ``flat_timing_func``, ``flat_timing_shift``
    * - partition clock insertion
      - 243.6 ps against 150 ps (196.9 ps without the SDC's driver)

@@ -98,3 +98,4 @@ context_engine_eco_13,context_engine,"ECO stage on route_14 (the stage's closing
 context_engine_final_7,context_engine,"GDS and final reports of eco_13 (port registers 31.0 ps at SS; shift setup +2736.7 ps with scan_en free)",-14.4,-1782.9,-3.5,0,0,11697
 context_engine_stepping_b_1,context_engine,"second stepping's top: context_engine_final_7 read against simd_slice_stepping_b_5's abstract, signoff whole (SIGNOFF OPEN: slack and electrical)",-14.4,-1767.0,-3.9,0,0,11697
 context_engine_final_8,context_engine,"the committed flow rebuilt from a clean checkout at the top's pinned ten threads, another layout than final_7: GDS and final reports (port registers 30.0 ps at SS; 7 clock pins over 60 ps at TT; 3 pins over the slew limit at SS)",-17.7,-5892.8,-5.2,0,0,11732
+context_engine_final_9,context_engine,"the committed flow with cells mirrored in a fixed order, on simd_slice_route_8 (repeated byte for byte): GDS and final reports (port registers 33.3 ps at SS; clock pins within 56.9 ps at TT; 5 pins over the slew limit at SS)",-24.1,-6586.1,-0.1,0,0,11756
