@@ -118,7 +118,9 @@ Open, each in `signoff/pending` with its figure and cause:
   build/context_engine_stepping_b): SIGNOFF OPEN on context_engine_final_7
   (28 passed, frozen included; slack and electrical open with that base
   top's misses). Not run on context_engine_final_9, on which its rows for
-  slack and electrical carry the base top's figures. Release 1.0.
+  slack and electrical carry the base top's figures; scan shift through its
+  chains passes there (`make check-scan-top-stepping-b`, 29,170 flops).
+  Release 1.0.
 
 Known misses, besides the open items:
 
